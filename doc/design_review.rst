@@ -1,0 +1,136 @@
+Saltation-ZROP design review
+============================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding
+below comes with a case that was worked by hand and fails on the plan as it then stood. A second review of the
+corrected plan added the R2 rows. Every fix is now part of the specification.
+
+Status of the covering test or run is one of planned (not yet written), written (exists, not yet run), run (ran,
+result still open) or passing. An assertion counts as written until a run with assertions enabled has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and status
+   * - DR-1
+     - The ports keep taking beats after the core reset is asserted. If the second synchronizer flop is a scan flop
+       and ready is registered, ``hit0_ready`` is still high at two edges after ``rst_core_n`` falls, and the hits
+       taken then are wiped by the reset.
+     - high
+     - Both reset-synchronizer flops are non-scan flops with an asynchronous clear, and the top gates
+       ``hitN_ready``, ``readout_valid`` and ``ring_out_valid`` with its domain's reset. R2-1 and R2-4 refine
+       where the gate takes the reset from.
+     - Bench runs with a core reset and a ring reset in mid-traffic, valid held high, checking that nothing is
+       taken during the reset and that an access in the first cycle after it is taken and written (passing). The
+       four-state reset simulation (written).
+   * - DR-2
+     - The ring crossing fails across a reset of one side. A core reset just after the core executes write W
+       clears ack before the ring has seen it, and the core leaves reset with req still high and executes W a
+       second time. A ring reset shorter than a ring cycle leaves a stale ack in the ring's synchronizer, so the
+       next request receives the previous answer.
+     - high
+     - A req that is already high when the core leaves reset is answered with the error flag and not executed.
+       The ring-side ack synchronizer has no reset, so the first request after a ring reset waits for the real
+       ack to fall.
+     - Murphi model of the tile protocol and the ring crossing with both resets (passing). Bench runs with a ring
+       write in flight at each reset, checking the register and the response (passing).
+   * - DR-3
+     - The drain token overtakes the last hit of the tile. Port 3 has its last hit (opcode 1) accepted at edge 100
+       while the window is empty, the drain starts at 101, and the hit reaches its bank behind the token. It is
+       then read out as empty or meets a readout read. A force-close has the same fault.
+     - high
+     - An ended port takes nothing more, and the drain tokens leave only after every port has ended and the skid
+       buffers, E1 and the window are empty. Each port's last hit is therefore ahead of the token on its bank
+       channel. A force-close ends every open port the same way.
+     - Murphi model of the tile protocol (passing). Bench case in which the last hit and the end arrive in one
+       beat on one port after the other ports have ended (passing).
+   * - DR-4
+     - A hit is lost in the bank when it merges into the queued entry that issues in the same cycle. The entry
+       leaves with its old key, and the merged key is written into a slot that has just been freed.
+     - high
+     - The sample of the entry chosen to issue counts as in flight for the incoming hit, which takes the freed
+       slot instead of merging.
+     - Murphi model of the bank pipeline, cycle by cycle (passing). Bench case with a queued entry and a nearer
+       hit to its sample arriving in the cycle it issues (passing).
+   * - DR-5
+     - A core reset alone returns the tile tag to 0 while the ray-intersection units keep their count. Every later
+       hit is dropped as stale and the tile never closes.
+     - high
+     - The ray-intersection units restart their tile count on the same reset, as an integration rule.
+       ``TILE_TAG`` can also be written over the ring to realign the block.
+     - Bench core-reset run that continues with tag 0, and a ring write of ``TILE_TAG`` followed by hits with the
+       new tag. Passing.
+   * - DR-6
+     - The coalescer's match registered at E1 is stale at E2. The matched entry can be granted out, or its slot
+       reused, between the two edges, so a hit is lost or merged into another sample.
+     - high
+     - Slots are fixed. E1 registers the matched slot and also compares against the hits held between E1 and E2.
+       E2 merges only into a slot that is still valid, still holds the same sample and cannot be granted in that
+       cycle, and allocates otherwise. R2-2 corrects the claim that a sample then has a single entry.
+     - Assertions that a merge has at most one target slot and that no slot has two writers (written). Bench
+       cases of same-sample hits one and two cycles apart while the bank's arbiter grants another lane
+       (passing).
+   * - DR-7
+     - A 12 um south street cannot carry the east-west traffic. About 465 wires run to banks 1 to 3 against about
+       385 usable tracks on M4 and M6, and the stations and the readout buffer sit in the same street.
+     - high
+     - The readout buffer is split into four 64-bit slices, each in front of its bank with its ``readout_data``
+       bits pinned below it. The south street is 20 um and the outline 240 x 312 um.
+     - First global route of the top, with its congestion map, recorded among the runs. Planned.
+   * - DR-8
+     - The skew budget left no room for OCV. It was 40 + 15 + 40 ps nominal, and 10% OCV on about 420 ps of
+       unshared branches adds about 42 ps. A 40 ps SRAM clock lead also shrinks to about 18 ps at FF, while the
+       SRAMs' 50 ps hold does not.
+     - high
+     - SRAM clock pins lead the flops by at most 15 ps, and hold cells on the SRAM inputs cover their hold. Both
+       partitions build to one latency target of 200 ps. Skew is split 30, 15, 15 and 40 ps, the last for OCV.
+     - Flat insertion-delay and skew report at SS with OCV, and hold at FF at the SRAM inputs. Planned.
+   * - DR-9
+     - The readout output budget appeared to cap clock insertion at about 430 ps.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port registers, so insertion delay
+       cancels out. The specification states this.
+     - The ``sdc`` and ``slack`` checks of sign-off on the readout ports. Planned.
+   * - R2-1
+     - The partitions leave the core reset after the hit ports have opened, so the first hit is lost. After a
+       short reset, station S1 can also take an old hit that reaches its bank after the bank has been reset.
+     - high
+     - The top's core logic and port gates stay in reset until every partition has left reset, and that edge is
+       the end of the reset.
+     - Bench core-reset run with an access in the first ready cycle. Passing.
+   * - R2-2
+     - A sample can hold two coalescer entries. Slot k is granted between two hits to the same sample one cycle
+       apart while the bank stalls, so the second hit allocates. A one-hot select into an AND-OR key mux then
+       ORs the two keys. With keys 5 and 10 in the window and a hit of 12, the mux gives 15, the merge writes 12
+       over both entries and 5 is lost.
+     - high
+     - A sample may hold several entries. E1 selects exactly one matching slot by fixed priority (the lowest
+       numbered), so a merge never combines the keys of two entries.
+     - Assertion that a merge has at most one target slot (written). Directed bench case with keys 5, 10 and 12
+       to one sample while the bank is kept busy (passing).
+   * - R2-3
+     - A force-close write that arrives late closes the next tile.
+     - high
+     - The write carries the tag of the tile to close. It is ignored unless that tag is current and the tile is
+       still open for hits, with some port not yet ended.
+     - Bench case with a force-close written after the tile has closed. Passing.
+   * - R2-4
+     - A core reset drops ``readout_valid`` asynchronously, inside the consumer's setup window. ``ring_out_valid``
+       has the same fault on a ring reset.
+     - high
+     - Each reset synchronizer is followed by one flop, and the domain's logic and port gates take the reset from
+       that flop. Assertion therefore follows the clock, and the reset takes effect at the first rising edge after
+       the pin falls.
+     - Four-state reset simulation (written) and the bench's reset runs (passing).
+   * - R2-5
+     - The top's IR-drop check draws no current for the partitions. Each level can pass its share while the
+       total drop exceeds 3% a rail.
+     - high
+     - The top's sign-off configuration gives each partition instance its full power at SS, including 24 mW of
+       SRAM in each bank, spread over the instance's M6 supply pins.
+     - The top's ``ir`` check. Not yet run.

@@ -1,0 +1,1047 @@
+Saltation-ZROP specification
+============================
+
+Saltation-ZROP is the depth unit of one raster engine, and the chip carries twelve. For every sample of a 32 x 32
+pixel tile with four samples a pixel (4,096 samples) it keeps the nearest hit that the ray-intersection units
+report. A hit carries a 64-bit key, the FP32 distance above a 32-bit primitive ID. The block keeps the unsigned
+minimum key of each sample, so a nearer hit wins and equal distances go to the lower ID.
+
+Four ray-intersection units send hits on four 80-bit valid/ready ports. When all four have ended the tile, the
+block streams the 1,024 pixels out on a 256-bit valid/ready port, empties every sample in one cycle and opens the
+next tile. Configuration and counters are reached over a daisy-chained register ring on a clock of its own.
+
+The pins, the hit word, the readout order, the register map and what each reset looks like at the ports are
+specified in the note *Saltation-ZROP interface*. This note describes how the block is built and derives its sizes
+and margins. The kit is ASAP7, and the flow is ORFS through synthesis followed by our own OpenROAD and Python
+stages.
+
+Data flow
+---------
+
+A hit passes through these units in order:
+
+- a two-entry skid buffer on its port,
+- the coalescer, a window in which hits to one sample merge by min while they wait for their bank,
+- the 4x4 crossbar, with one round-robin arbiter for each bank,
+- station S1 in the hub and station S2 in front of the bank,
+- the bank's issue stage and conflict queue, and then a read-compare-write pipeline over eight SRAMs.
+
+Bank b holds sample b of every pixel, so the four samples of one pixel fall in four different banks. Inside a
+bank the 10-bit pixel index {y, x} selects the SRAM with bits [9:7] and the row with bits [6:0]. Each SRAM
+therefore holds four pixel rows.
+
+Every hop of the hit path is a two-entry skid buffer whose ready comes from a flop. No combinational path crosses
+a partition boundary, and each lane moves one hit a cycle. The block takes four hits a cycle when they fall in
+different banks. Hits to one bank share that bank's one hit a cycle.
+
+Levels
+------
+
+The block is hardened in three levels. The bank partition is placed four times in the same orientation, and the
+top holds the hub, the stations and the readout slices between the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+     - Target utilization
+   * - top
+     - ``zrop``
+     - 1
+     - 10,000
+     - the five partitions
+     - none
+   * - ingress partition
+     - ``zrop_ingress``
+     - ``u_ingress``
+     - 20,000 at 16 window entries
+     - none
+     - 52%
+   * - bank partition
+     - ``zrop_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 19,000
+     - 8 x ``fakeregfile_128x64``
+     - 54%
+
+The whole block is about 106,000 cells and 32 SRAMs as placed. Each level has its own sign-off configuration,
+which includes that level's locked limits. The window size is the parameter ``COALESCE_ENTRIES`` in ``zrop_pkg``.
+It is 16 until the first synthesis has counted cells, and may then be set anywhere from 8 to 32.
+
+Utilization is the area of standard cells (without fill, decap and taps) plus macros, over the core area, taken
+on the final routed database. Our floorplan check holds each partition within 2 points of its target.
+
+Units
+~~~~~
+
+Each module is in a file of its own. SRAMs, clock gates and synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Modules
+   * - top
+     - ``zrop``, ``zrop_station``, ``zrop_tile_ctrl``, ``zrop_readout``, ``zrop_readout_slice``, ``zrop_regs``,
+       ``zrop_ring_node``, ``zrop_cdc_handshake``, ``zrop_reset_sync``
+   * - ingress
+     - ``zrop_ingress``, ``zrop_coalescer``, ``zrop_xbar``, ``zrop_rr_arbiter``
+   * - bank
+     - ``zrop_bank``, ``zrop_bank_issue``, ``zrop_conflict_queue``, ``zrop_bank_rmw``, ``zrop_valid_array``,
+       ``zrop_sram_2p128x64``
+   * - shared
+     - ``zrop_pkg``, ``zrop_skid``, ``zrop_sync2``, ``zrop_clock_gate``
+
+Counters live in the top. The partitions send one-cycle event pulses to it through the stations.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Drives
+   * - ``clk_core``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - everything except the ring node
+   * - ``clk_ring``
+     - 4.0 ns (250 MHz), asynchronous to ``clk_core``
+     - 10 ns
+     - the ring node and its side of the crossing
+
+There are two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1 and both clocks
+run at 100 MHz. Every clock carries 35 ps of setup and 8 ps of hold uncertainty in both modes, and every path
+carries 5% OCV. Targets stand at the SS corner (0.63 V, 100 C), and hold is also checked at FF. TT is timed as well.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low. Each is asserted asynchronously and released through a
+``zrop_reset_sync`` in its own domain. Both flops of a reset synchronizer are non-scan flops with an asynchronous
+clear, and they are the only flops in the design with an asynchronous reset. Every other flop that needs a reset
+has a synchronous one, because the kit's scan flop has no asynchronous reset. In ``scan_mode`` the synchronizers
+are bypassed, so the reset comes straight from the pin.
+
+Reset pipeline
+~~~~~~~~~~~~~~
+
+The synchronizer's output is registered once more before it reaches any logic. The synchronizer clears
+asynchronously and the next flop does not, so the domain sees the reset at the first rising edge after the pin
+falls, and its port gates close on that edge rather than at an arbitrary time inside the consumer's cycle.
+
+In the core domain this reset flop starts a short pipeline:
+
+- The reset travels to each bank beside the hit lane, through a flop in S1 and one in S2, and the bank registers
+  it once more. The station flops have no reset of their own, so the reset keeps moving while the stations are
+  held. The ingress, which sits next to the hub, gets the reset through two flops in the top.
+- A four-flop delay line in the hub matches that path. The top's own core logic takes its reset from the AND of
+  the delay line, registered once more, and so leaves reset one edge after the last partition.
+- The port gates (``hitN_ready`` and ``readout_valid``, and ``readout_ready`` inside) are open only when both
+  the reset flop and the top's reset are released. They close at the first edge of a reset and open at the end
+  of it.
+
+When the reset is asserted the ports close at the first edge, the top's logic is reset at the third, the
+ingress at the fourth and the banks at the fifth. Nothing can reach the partitions in between, because the
+ports are closed and the stations are in reset. When it is released, no partition is still in reset when the
+ports open, and no station can hold a beat from before the reset, because the stations leave reset after the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after ``rst_core_n`` rises
+     - Released
+   * - 1, 2
+     - synchronizer stages
+   * - 3
+     - reset flop
+   * - 4
+     - S1 reset flop, first ingress reset flop
+   * - 5
+     - S2 reset flop (bank ``rst_n``), ingress ``rst_n``
+   * - 6
+     - bank reset flop, ingress skid buffers raise their ready
+   * - 7
+     - top core logic and port gates, ``hitN_ready`` high
+   * - 8
+     - first edge at which a hit can be taken
+
+The release therefore takes 7 edges, within the 12 that the interface note allows. The ring domain has the
+synchronizer and the reset flop only, so ``ring_out_valid`` and the node are released at the third ring edge,
+within the 8 allowed.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- From the first core edge after the pin falls, every ``hitN_ready`` and ``readout_valid`` is low.
+- Every valid bit is cleared, so every sample reads as empty. The coalescer window, the conflict queues, the
+  stations, the bank pipelines and the readout buffer are emptied. The readout of a tile in progress is
+  abandoned.
+- The tile tag returns to 0, the tile state to accumulate, and the core registers and counters to their reset
+  values.
+- The ring node, which keeps running, sees the top's core reset through a two-flop synchronizer. It answers
+  every request addressed to it with the error flag set until that synchronizer shows the core out of reset, a
+  few ring cycles after the hit ports have opened.
+- After the reset the core keeps ack low for 8 core cycles (9.4 ns, more than two ring periods), so the ring side
+  sees ack low before any new ack. A req that is already high at the first look after that was raised before the
+  reset ended. It is answered with the error flag and not executed, because the core may have executed it
+  already.
+- The ray-intersection units restart their tile count on the same reset, so their first tile carries tag 0. This
+  is an integration rule. Otherwise a ring write to ``TILE_TAG`` realigns the block.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+- From the first ring edge after the pin falls, ``ring_out_valid`` is low and beats arriving on the ring are
+  not taken.
+- A request held by the node is abandoned without a response, and req falls.
+- The request words have no reset, so they stay still under a core access that is already under way. The core
+  finishes that access and returns its side of the crossing to idle once it sees req low, so a write in flight
+  may or may not take effect.
+- The ring-side ack synchronizer has no reset. The first request after the ring reset therefore waits until the
+  core's real ack has fallen, and can never pick up the answer to an earlier request.
+- Tiles in the core continue without a pause.
+
+Hit pipeline
+------------
+
+The edges below are counted from the edge at which the port takes the hit. Each row names what is registered at
+that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+     - Unit
+     - Level
+   * - E0
+     - hit in its port's two-entry skid buffer
+     - ``zrop_skid``
+     - ingress
+   * - E1
+     - hit, with the window slot and the E1 hit that match its sample
+     - ``zrop_coalescer``
+     - ingress
+   * - E2
+     - window entry, merged by min or newly allocated
+     - ``zrop_coalescer``
+     - ingress
+   * - E3
+     - crossbar output register of the hit's bank
+     - ``zrop_xbar``
+     - ingress
+   * - E4
+     - station S1, in the hub
+     - ``zrop_station``
+     - top
+   * - E5
+     - station S2, in front of the bank
+     - ``zrop_station``
+     - top
+   * - E6
+     - bank input port register, a two-entry skid buffer
+     - ``zrop_bank_issue``
+     - bank
+   * - E7
+     - issue decision
+     - ``zrop_bank_issue``
+     - bank
+   * - E8
+     - SRAM read edge
+     - ``zrop_bank_rmw``
+     - bank
+   * - E9
+     - read data and the sample's valid bit
+     - ``zrop_bank_rmw``
+     - bank
+   * - E10
+     - compare, new key in the write register
+     - ``zrop_bank_rmw``
+     - bank
+   * - E11
+     - SRAM write edge, valid bit set
+     - ``zrop_bank_rmw``, ``zrop_valid_array``
+     - bank
+
+A hit that meets no contention must be written into its SRAM no later than 13 edges after the edge at which its
+port took it. Contention here means another lane competing for the bank's crossbar output, a full window, a
+stalled bank or a sample that is in flight or queued in the bank. The pipeline above writes at E11, so the rule
+holds with two edges to spare. We keep the two spare edges for timing closure, for instance an extra station on
+the path to the far banks. Our latency check sends a lone hit from every port to every bank on the RTL and
+measures 11 edges in each case.
+
+Skid buffers and stations
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port skid buffers take only hits of the current tile. A beat with a stale tag, a reserved opcode or an end
+without a hit (opcode 2) is transferred and counted, but never enters the buffer. The buffer's ready is a flop
+that is high while its spare entry is empty. A beat taken while the output stalls goes to the spare entry, and
+ready falls at that edge, so no beat is ever refused after it has been taken.
+
+A station is the same two-entry skid buffer on the hit lane, with plain flops beside it for the rest of the
+bank's channel. Each bank has its own S1 and S2. Toward the bank they carry the clear, the readout reads and the
+bank's reset, and back from it the ``drain_done`` pulse and the event pulses. The read data does not pass the
+stations. It goes from each bank straight to its readout slice in front of it.
+
+Coalescer
+---------
+
+The window has ``COALESCE_ENTRIES`` entries in fixed slots, shared by the four lanes. Each slot holds a valid bit,
+a 12-bit sample (pixel index and sample number) and a key. Each lane keeps its own age order of the slots that
+it allocated, and its oldest entry is its head, offered to the crossbar. An entry leaves the window at the edge at
+which its head is granted. Merging therefore happens only while hits wait, and in a stall-free stream the window
+is nearly empty.
+
+E1 compares each lane's incoming hit against every valid slot and against the hits held in E1, which are not yet
+in the window. It registers at most one matching slot and at most one matching E1 hit, each chosen by fixed
+priority (the lowest numbered).
+
+At E2 the hits in E1 enter the window together, once at least four slots are free. Each entering hit is given a
+free slot whether it merges or not, which keeps the wide write enables off the merge decision. A hit merges into
+the slot written at the last edge by the E1 hit it matched, or else into the window slot it matched, provided
+that slot
+
+- is still valid and still holds the same sample,
+- is not a lane head that its bank's output register could take in that cycle, and
+- is not the target of a lower-numbered lane in the same cycle.
+
+In every other case the hit allocates its slot and joins the tail of its lane's age order. Allocating instead of
+merging is always safe, because min does not depend on order, and the bank applies both keys.
+
+A merge is decided at E2 and resolved one edge later. The 64-bit key compare runs in the next cycle, to keep it
+off the arbiter path, and the smaller key is written at the following edge. In that cycle the slot is held back
+from the crossbar if it is a lane head, so it cannot leave under the compare, and only one merge in a cycle can
+name a slot. The hit's own slot is handed back one cycle after the merge.
+
+A sample may hold several entries. For example, slot k can be granted between two hits to the same sample one
+cycle apart while the bank stalls, so the second hit allocates. Two hits to one sample in the same cycle on
+different lanes also allocate two entries. Because E1 picks exactly one slot, a merge never combines the keys of
+two entries. A one-hot select into an AND-OR mux would OR them instead. With keys 5 and 10 in the window and a
+hit of 12, it would write 12 over both and lose 5. Assertions check that a merge has at most one target and that
+no slot has two writers in a cycle.
+
+When the window cannot take the four E1 hits, E1 holds, the skid buffers fill and the port readies fall. Nothing
+is dropped.
+
+Crossbar
+--------
+
+Each bank has a round-robin arbiter over the four lane heads whose sample falls in that bank. The search starts
+just above the last grant, so every lane is served within four grants. A grant is given only when the bank's
+output register can take the beat, and the granted head leaves the window at that edge (E3). The output register
+is a two-entry skid buffer toward S1.
+
+A lane whose head waits for a busy bank blocks the hits behind it in that lane. Hits of other lanes go on. The
+round-robin order between ports is not visible at the readout, because min does not depend on order.
+
+Bank
+----
+
+Issue stage and conflict queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's input port register (E6) is a two-entry skid buffer. The issue decision closes in one cycle and loads
+the issue register (E7). A sample is in flight from its issue edge until its write edge (E11), which covers the
+issue, read, data and write registers. The hit at the head of the input buffer is compared against these four
+in-flight samples and the eight queue entries.
+
+The rules are:
+
+1. A queue entry whose sample has left the in-flight stages is ready, and a ready entry issues at once.
+2. Otherwise the head issues if its sample is neither in flight nor queued. While a queue entry issues, a head
+   with no conflict waits one cycle in the input buffer.
+3. A head whose sample is in flight goes to the queue. It merges by min into the entry of the same sample, or
+   takes the lowest free slot if there is none.
+4. The sample of the entry that issues counts as in flight for the head. A head of that sample takes a slot, the
+   freed one if the queue is full, and never merges into the issuing entry, which leaves with its old key (DR-4
+   in *Saltation-ZROP design review*).
+5. A head that finds no slot stays in the input buffer, which fills and drops ``hit_ready``. Nothing is dropped.
+
+Only the write stage retires a sample at each edge, and a ready entry issues at once, so at most one entry is
+ever ready and the queue needs no age order. Readiness is registered a cycle ahead, which keeps the index
+compares off the issue decision. Every other entry waits on one of the four in-flight samples, which are all
+different, so at most five of the eight entries are ever occupied. An assertion checks that bound. The queue
+therefore never fills, and the input buffer stalls only for the cycle in which a queue entry issues.
+
+A hit that waits in the queue raises ``event_queued``, and one that merges raises ``event_merged`` as well.
+
+The in-flight window is one edge longer than the SRAM needs, since a hit issued at the edge of an earlier write
+of its sample would read one edge after that write. We keep it because it costs a repeated sample only one
+cycle.
+
+Read-compare-write
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Hit
+     - Readout read
+   * - E7
+     - issue register, read enable of SRAM ``index[9:7]`` at row ``index[6:0]``
+     - same
+   * - E8
+     - SRAM read, index copied for the valid-bit lookup
+     - same
+   * - E9
+     - SRAM word and valid bit registered
+     - same
+   * - E10
+     - hit key in the write register, write enabled if the valid bit is clear or the key is smaller
+     - stored word, or all ones for an empty sample, on ``read_data``
+   * - E11
+     - SRAM write and valid bit set, when enabled
+     - none
+
+A hit that does not lower the stored key writes nothing. The valid-bit lookup has its own copy of the index, to
+keep its large select fanout off the in-flight compares.
+
+Valid bits and clear
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank keeps 1,024 valid bits in flops, one for each of its samples, in 32 groups of 32. Each group has its
+own clock gate, opened by a write into the group, by the clear and during reset. The clear pulse is registered at
+the bank's port and empties every group in one cycle. The SRAM contents are not cleared. A sample whose valid bit
+is clear reads as all ones and takes the key of its first hit. An assertion checks that a clear never meets a
+write, which the tile sequence ensures.
+
+Readout reads and drain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Readout reads have their own port register and then take the issue register and the pipeline. A read returns
+on ``read_data`` four edges after its port register, with ``read_data_valid`` and without backpressure. Reads
+come only while the bank is empty, which an assertion checks.
+
+The drain token leaves the input buffer like a hit. The bank sends ``drain_done`` once the token has been taken
+and the input buffer, the queue and all four stages are empty.
+
+Tile sequence
+-------------
+
+1. Accumulate (state 0). Each port sends hits and then ends the tile, by opcode 1 on its last hit or by a
+   separate opcode 2. From the cycle after its end the port's ready stays low until the next tile opens. The
+   tile control moves to drain once every port has ended.
+2. Drain (state 1). The ingress waits until every port has ended and the skid buffers, E1 and the window are
+   empty. It then puts one drain token on each of the four bank channels at once, behind any hit still in a
+   crossbar output register. A bank sends a ``drain_done`` pulse once the token has arrived and its queue and
+   pipeline are empty, and the pulse returns through S2 and S1.
+3. Readout (state 2). With all four banks drained, the sequencer reads pixel k from every bank and the slices
+   assemble beat k.
+4. Clear (state 3). After beat 1,023 has been transferred, the tile control sends one clear to all banks and one
+   tile-open pulse to the ingress, advances the tag by one (modulo 4) and counts the tile in ``TILES``. It
+   returns to accumulate once the ingress has opened the ports.
+
+The ends do not travel as markers in the lanes. An ended port takes nothing more, so once its skid buffer and E1
+are empty, every hit it sent has passed E2 and is in the window or beyond. Each port's last hit is therefore
+ahead of the drain token on its bank channel (DR-3).
+
+The clear must reach every bank before any hit of the next tile. It passes S1, S2 and the bank's port register
+in three edges. The tile-open pulse takes two edges to raise the ingress's ready, and a hit taken after that
+needs six more edges to reach the bank's port register.
+
+The tile state is visible in ``STATUS``.
+
+Readout
+~~~~~~~
+
+The readout buffer is split into four 64-bit slices of 12 entries, one for each bank. Slice 0 sits in the hub
+and slices 1 to 3 in the south street in front of their banks, each driving ``readout_data[64s+63:64s]`` from
+its output register on pins just below it. The banks return their reads in the same cycle and every slice sees
+the same ``readout_ready``, so the four slices move in step and slice 0 drives ``readout_valid``.
+
+The sequencer counts the reads in flight plus the entries held in a slice, and issues a read only while that
+count is under 12. A return therefore always finds a free entry, and the banks' read path has no backpressure.
+The round trip from the sequencer's read to the slice's pop is 9 edges (the read register, S1, S2, the bank's
+port register, four bank stages and the slice). The 12 entries cover it with 3 to spare, so the port can send a
+beat every cycle while ``readout_ready`` is high. Each entry and the output register are clock gated and
+clocked only when written.
+
+Force-close
+~~~~~~~~~~~
+
+A ring write to ``FORCE_CLOSE`` closes a tile for a unit that never sends its end. The write carries the tag of
+the tile to close, and takes effect only if that tag is current and the tile is still open for hits. That is the
+case while the tile accumulates with some port not ended, and also in the clear state, where the tag has already
+advanced to the tile that is about to open. The tile control then sends one force pulse to the ingress, one edge
+after any tile-open pulse, and the ingress ends every port that has not ended. Their readies fall at that edge,
+the hits they transferred before it are kept, and the drain follows as usual.
+
+A late write, which arrives after its tile has closed, finds another tag current and does nothing (R2-3). The
+write is answered normally in every case.
+
+Register ring and crossing
+--------------------------
+
+The ring node ``zrop_ring_node`` runs on ``clk_ring``. It takes a request whose node field equals
+``ring_node_id``, passes every other beat one ring cycle later, and holds one request at a time. A second request
+to this node while it holds one, or any request while the core is in reset, is answered at once with the error
+flag, in the output slot that the request would have used. The packet format and the answers are in the
+interface note.
+
+The node hands its request to the core through a four-phase req/ack handshake. Only req and ack and the core's
+reset cross through synchronizers. The request words (write, address, data) and the response words (error, data)
+are held still while req or ack is high, and are captured only after the handshake signal has passed two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - State
+     - Action
+   * - ring
+     - hold
+     - request words captured, waits until the synchronized ack is low
+   * - ring
+     - request
+     - req high, waits for the synchronized ack
+   * - ring
+     - respond
+     - response words captured and req low, the answer goes out in the first cycle without an incoming beat
+   * - core
+     - quiet
+     - 8 cycles after a core reset with ack low
+   * - core
+     - first look
+     - a req already high is acked with the error flag and not executed
+   * - core
+     - idle, capture, access
+     - on a synchronized req, the request words are captured, the access is made in ``zrop_regs`` and the
+       response words are registered
+   * - core
+     - ack
+     - ack high until the synchronized req is low
+
+A register access takes about six ring cycles from the take to the answer, most of it in the two synchronizers.
+
+Memories
+--------
+
+Each bank has eight ``fakeregfile_128x64`` two-port register files, 128 words of 64 bits, behind the wrapper
+``zrop_sram_2p128x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - size
+     - 8.36 x 33.6 um
+   * - pins
+     - 212 signal pins on M4, all on the west edge
+   * - obstructions
+     - M1 to M4
+   * - read
+     - on ``rclk``, 218 ps from clock to data
+   * - write
+     - on ``wclk``
+   * - setup and hold on inputs
+     - 50 ps each
+   * - timing views
+     - typical only
+
+Both clock pins are on ``clk_core``. The write mask is tied to all ones. Write data, write address and read
+address are shared by the eight SRAMs of a bank, and each SRAM has its own read and write enable. In
+``scan_mode`` the enables are held low.
+
+Because the Liberty view is typical only, the SRAM's delays carry a 10% derate (instead of 5%), and every
+figure that rests on them is an estimate. We write the simulation model ourselves. A read of a row that is
+written on the same edge returns X, which the issue stage's in-flight rule prevents. The kit ships no GDS for the
+SRAM, so the layout holds its abstract only.
+
+Scan and clock gating
+---------------------
+
+Our own odb script replaces every flop with the kit's scan flop of the same drive, except the first stage of
+each synchronizer and both flops of each reset synchronizer, and stops on any other flop that has no scan twin. A
+second script stitches the chains by location after global placement. Every chain stays inside one clock domain
+and one level, so no lockup latch is needed. The kit's scan flop has only an inverted output, so the data
+inverts at each stage of a chain, and the scan shift simulation allows for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - ``scan_in`` and ``scan_out`` bits
+     - Flops a chain (estimate)
+   * - 2 in each bank, 8 in all
+     - bank
+     - ``clk_core``
+     - 0 to 7, bank b on 2b and 2b+1
+     - 1,090
+   * - 3
+     - ingress
+     - ``clk_core``
+     - 8 to 10
+     - 1,130
+   * - 4
+     - top core logic
+     - ``clk_core``
+     - 11 to 14
+     - 1,330
+   * - 1
+     - ring node
+     - ``clk_ring``
+     - 15
+     - 130
+
+Each chain stays under about 1,350 flops, so a full load takes under 14 us at 100 MHz.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``zrop_clock_gate``, with the test enable on ``scan_en`` so
+that every gated register shifts. They cover the valid-bit groups, the conflict queue, each entry and the output
+register of the readout slices, and each counter.
+
+Floorplan
+---------
+
+The outline is a 240 x 312 um rectangle whose northeast quarter (x > 120, y > 156) belongs to the ray-traversal
+unit's shared cache. That quarter carries hard placement and routing blockages on every layer, and nothing of
+ours is routed through it. Hit pins sit on the west edge, and readout, ring, clock, reset and scan pins on the
+south edge.
+
+::
+
+   y=312 +------------------------------+
+         | INGRESS  | BANK0             |    x > 120 and y > 156
+         | 40 x 140 | 62 x 134.5        |    belong to the neighbor
+   y=166 +----------+-------------------+
+         | mid street, 12 um            |
+   y=154 +----------+----------------+--+-------------+----------------+
+         | HUB      | BANK1          | BANK2          | BANK3          |
+         | 40 wide  | 62 x 134.5     | 62 x 134.5     | 62 x 134.5     |
+   y=19  +----------+----------------+----------------+----------------+
+         | south street, 19.4 um: S2 stations and readout slices       |
+   y=0   +-------------------------------------------------------------+ x=240
+
+The floorplan script places the partitions by rule from their sizes, so the figure shows the planned sizes and
+the script follows the real ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Placement rule
+     - Faces
+   * - ``u_bank1`` to ``u_bank3``
+     - in a row on the south street ending 2.16 um from the east edge, with 4 um channels between banks
+     - south street
+   * - hub (top logic)
+     - the rest of the row, west of bank 1, about 40 um wide
+     - both streets
+   * - ``u_ingress``
+     - 2.16 um from the west edge, about 12 um above banks 1 to 3
+     - hit pins to the west, bank channels to the mid street
+   * - ``u_bank0``
+     - 4 um east of the ingress, on the same line
+     - mid street
+   * - mid street (top logic)
+     - between the bank row and the north row, x < 120
+     -
+   * - south street (top logic)
+     - below the bank row, 19.44 um (the 20 um street on the 2.16 um placement grid)
+     -
+
+Partition origins sit on a grid of 0.432 um in x and 2.16 um in y, which keeps the sites, the rows and the M4
+and M5 tracks of both levels in step. The script stops if a partition would reach into the neighbor's quarter.
+Plain channels between partitions are 4 um, within the 12 um allowed. Every bank has the same orientation.
+
+- Bank. A logic spine runs between two columns of four SRAMs, which are flush with the bank's west and east
+  edges. The west column is mirrored, so that both columns' pins face the spine. The bank's ports are on its
+  south edge, within the spine.
+- Ingress. Its hit pins are on its west edge, beside the top's hit pins, and the strip of 2.16 um holds the top's
+  port buffers and reset gates. Its other ports leave on its south edge into the mid street, right above the hub.
+- Hub. It holds the four S1 stations, the tile control, the readout sequencer and slice 0, the registers and
+  counters, the reset pipeline and the ring node, which sits next to the ring pins.
+- Streets. The S2 stations and readout slices of banks 1 to 3 sit in the south street in front of their banks.
+  Bank 0's S2 sits in the mid street in front of bank 0.
+
+Partitions route on M1 to M6 and bring their power pins out on M6. The top routes signals up to M7 and carries
+power on M8 and M9, fed from bump sites on a 45 um pitch for each rail.
+
+Partition area
+~~~~~~~~~~~~~~
+
+Each partition's floorplan script takes the cell area from synthesis, adds the exact area of the scan swap and
+15% for repair, hold buffers and the clock tree, adds the macros and divides by the target utilization. One side
+is fixed and the other follows from that area.
+
+- The bank's height is its SRAM columns, four SRAMs of 33.6 um on the 0.27 um row grid, 134.46 um.
+- The ingress's height is that of the north row beside bank 0, 140 um.
+- Widths are rounded up to the 0.432 um grid.
+
+Before synthesis we sized the levels from their flops and cell estimates. A scan flop (``SDFHx1``) is 0.36 um2,
+and we take 0.075 um2 for an average logic cell, between a NAND2 (0.058 um2) and an AOI22 (0.087 um2). Every
+figure in this table is an estimate until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bank
+     - Ingress
+     - Top
+   * - flops
+     - 2,180
+     - 3,390
+     - 5,450
+   * - logic cells
+     - 16,820
+     - 16,610
+     - 4,550
+   * - cell area, um2
+     - 2,050
+     - 2,470
+     - 2,300
+   * - after 15% growth, um2
+     - 2,350
+     - 2,840
+     - 2,650
+   * - macros, um2
+     - 2,250
+     - 0
+     - 0
+   * - core area at target, um2
+     - 8,520 at 54%
+     - 5,460 at 52%
+     - about 11,500 available
+   * - outline, um
+     - 63.5 x 134.46
+     - 39.3 x 139.9
+     - hub and streets
+
+The flops follow from the storage that the design needs.
+
+- The bank has 1,024 valid bits, 609 in the conflict queue (eight entries of 75 bits and the ready bits), 153 in
+  the input skid buffer, 380 in the four pipeline stages, and about 20 for the readout port, drain, events, reset
+  and clear.
+- The ingress has 608 in the port skid buffers, 388 in E1, 1,232 in 16 window slots of 77 bits, about 440 in
+  the lanes' age order, about 620 in the crossbar output registers, and about 100 for the rest.
+- The top has 3,380 in the four readout slices (12 entries and an output register of 64 bits each), about 1,360
+  in the eight stations, 438 in the counters and their event registers, about 210 in the ring node and the
+  crossing, and about 60 for the tile control, sequencer and reset pipeline.
+
+At these estimates the bank is about 1.5 um wider than the planned 62 um, which narrows the hub from 40 to about
+34 um, and the ingress fits the planned 40 um. Each window entry costs about 100 flops (its slot and its share
+of the age order) and about 600 logic cells, about 90 um2 after growth. The north row leaves the ingress about
+48 um beside bank 0, enough for about 22 entries. A larger window (up to 32 is allowed) needs
+a new outline, so the window is set before the outline is locked.
+
+Streets
+~~~~~~~
+
+East-west signals in the streets run on M4 (0.048 um pitch) and M6 (0.064 um pitch). As in the design review,
+we count 88% of the tracks as usable once the power straps are in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Street
+     - Width
+     - M4 tracks
+     - M6 tracks
+     - Usable
+     - East-west wires (estimate)
+   * - south
+     - 19.44 um
+     - 405
+     - 303
+     - 620
+     - 280 east of the hub
+   * - mid
+     - about 12.4 um
+     - 258
+     - 193
+     - 395
+     - 160
+
+Each of banks 1 to 3 needs 93 wires between S1 and S2. That is 77 for its hit channel (valid, ready, drain, 10
+index bits and the 64-bit key), 13 toward the bank for the reset, the clear and the readout read, and 3 back for
+``drain_done`` and the two events. Its read data goes straight to its own slice and
+does not run along the street. The mid street carries bank 0's channel and control, plus its 65 bits of read data
+back to slice 0 in the hub. Both streets stay under half of their usable tracks, which leaves the rest to the
+stations and slices that sit in them. The first global route of the top confirms both widths before the outline
+is locked.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Length used
+   * - top, west
+     - hit ports
+     - 328
+     - 140 um beside the ingress
+   * - top, south
+     - ``readout_data``, below each slice
+     - 256
+     - 64 below the hub and below each of banks 1 to 3
+   * - top, south
+     - ring, clocks, resets, scan, ``readout_valid``, ``readout_ready``
+     - 140
+     - below the hub
+   * - ingress, west
+     - hit ports
+     - 328
+     - 140 um
+   * - ingress, south
+     - bank channels, tile control, events, reset, scan
+     - 342
+     - 40 um, 41% of the M5 tracks
+   * - bank, south
+     - hit channel, tile control, readout, events, reset, scan
+     - 165
+     - the spine less 2 um at each end, about 41 um
+
+Partition pins on the south edge use the vertical layers (M5, with M3 where needed), and those on the west edge
+the horizontal ones (M4 and M6).
+
+Clock tree
+----------
+
+``clk_core`` enters on the south edge below the hub. The top builds a trunk that reaches the five partition clock
+pins with the same latency, within 15 ps, so every bank sees one context and one set of partition constraints
+holds for all four. Each partition builds its own tree to one internal latency target, 200 ps within 10 ps,
+which is the same for both partitions. The top's own flops are clocked at the pin latency plus the partition
+latency, so they land with the partitions' flops.
+
+SRAM clock pins may lead the flops of their bank by at most 15 ps. A lead helps the SRAMs' hold, but it shrinks
+at FF to about half, while the 50 ps hold does not. The SRAM inputs therefore get hold cells, about 100 nets a
+bank (64 write data, 7 write address and 7 read address bits shared by the eight SRAMs, and 16 enables).
+
+``clk_ring`` drives only the ring node and its side of the crossing, in the hub, and has a small tree of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - clock port and root
+     - 30 ps
+   * - top trunk to the partition pins
+     - 200 ps at most, pins matched within 15 ps
+   * - partition pin to sinks
+     - 200 ps, within 10 ps
+   * - insertion delay, all sinks
+     - 430 ps nominal, 451 ps with 5% late OCV, against 595 ps allowed
+   * - skew, all flops and SRAM clock pins, flat, SS with OCV
+     - 100 ps
+
+The 100 ps of skew is spent as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - ps
+     - Made of
+   * - inside a partition
+     - 30
+     - flops within 10 ps of the target, SRAM lead up to 15 ps, 5 ps for the four bank contexts
+   * - between partition clock pins
+     - 15
+     - trunk matching
+   * - between top and partition flops
+     - 15
+     - the top's flops at pin latency plus partition latency
+   * - OCV on unshared branches
+     - 40
+     - 5% early and 5% late on up to 400 ps of unshared tree
+
+Two sinks in different partitions share only the root and the start of the trunk. With 5% derate on each side,
+the pessimism is 10% of the unshared delay, so 40 ps covers 400 ps of unshared tree. Of the 430 ps insertion,
+at least 30 ps must therefore be common to every sink, which the clock port and root buffer provide. The 144 ps
+between 451 ps and 595 ps is the margin for the trees to miss their targets.
+
+We hand over a report of the insertion delay at the port registers and SRAM clock pins of every placed instance,
+taken from flat timing with extracted parasitics.
+
+Timing budgets
+--------------
+
+Hops
+~~~~
+
+Every partition port is registered inside the partition, so each hop across a boundary runs from flop to flop.
+At SS a scan flop into a small load takes about 80 ps from clock to output and needs about 40 ps of setup.
+Between a top station and a partition flop the clocks may differ by the 15 ps top share plus the 40 ps OCV share
+of the skew budget. Of the 1,176 ps cycle, 35 ps go to uncertainty, 120 ps to the flops and 55 ps to skew, and
+5% derate on the rest leaves about 920 ps for wire and logic.
+
+The longest hop is from S1 in the hub to S2 in front of bank 3, about 320 um. Two ``BUFx4f`` repeaters at about
+80 ps each and about 37 ps of M4 wire for each 160 um put it at about 235 ps (estimate), a quarter of the time
+available. The crossbar wires around the L therefore fit in one cycle each, and the 13-edge rule needs none of
+its spare edges for them.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, as sign-off measures them, so clock
+insertion delay does not use up the I/O budget. Only a port register's distance from the mean does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, max
+     - Min
+   * - ``hitN_valid``, ``hitN_data``, ``hitN_ready``
+     - ``clk_core``
+     - 470 ps
+     - 0
+   * - ``readout_valid``, ``readout_data``, ``readout_ready``
+     - ``clk_core``
+     - 590 ps
+     - 0
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
+     - ``clk_ring``
+     - 1.6 ns
+     - 0
+   * - every port in ``shift``
+     - both
+     - 3.0 ns
+     - 0
+
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The partitions' own port budgets split
+each boundary hop between the two levels, and are derived in the note *Partition port budgets*.
+Hold is expected to be tightest at the partition port registers beside the stations, where a station's clock to
+output at FF is close to the clock difference that a boundary hop can see, and at the SRAM inputs.
+
+Exceptions
+~~~~~~~~~~
+
+- The paths between ``clk_core`` and ``clk_ring`` carry a maximum delay of one core period (1.176 ns) without
+  clock latency, and no hold check, because the handshake holds its words stable while they are sampled.
+- The reset pins carry the same bound, and no hold check, because the synchronizers take the release.
+
+There are no multicycle paths inside a clock domain.
+
+Power
+-----
+
+Static IR drop is limited to 3% of the supply a rail at SS, 18.9 mV at 0.63 V. The drops of the two levels add,
+so the limit is shared out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - mV at SS
+     - Measured from
+   * - top
+     - 2%
+     - 12.6
+     - the bumps to every partition's M6 pins and the top's own cells
+   * - each partition
+     - 1%
+     - 6.3
+     - the partition's M6 pins to its cells and SRAMs
+
+Every SRAM is assumed to draw 3 mW, 24 mW a bank and 96 mW for the block. That is 38 mA a bank at 0.63 V before
+any logic, on about 8,500 um2, so the bank's M6 grid carries the densest current in the block.
+
+The top's IR-drop analysis must carry each partition instance's full power at SS, including the 24 mW of SRAM in
+each bank, spread over that instance's M6 supply pins. Without it the top sees only its own cells, and every
+level can pass its share while the sum exceeds 3% (R2-5 in the design review). The bumps are on a 45 um pitch for
+each rail, about 27 a rail over the 56,160 um2 of the L (estimate).
+
+Both levels use the same cell grid up to M6: rails on M1 and M2, and straps on M5 and M6 every 5.4 um. A
+partition's M6 straps are its supply pins, and the SRAMs' M4 supply bars are reached from the M5 straps above
+them. The top adds straps on M8 and M9 every 22.5 um, half the bump pitch, which cross the partitions' M6 pins
+and feed both levels.
+
+SLVT cells are limited to 28% of the cells, and hold buffers to 10% of the cell area.
+
+Verification
+------------
+
+The self-checking testbench drives all four hit ports, the readout and the ring, and checks the block against a
+Python reference model. It is written from this note and the interface note by someone other than the RTL's
+author. Its sustained workload sends four hits a cycle to four different banks and prints
+``FIGURE hits_per_kcycle N``, the hits accepted in 1,000 steady cycles. It must reach 4,000.
+
+Our own scripts cover scan shift through every chain, the four-state reset simulation (no control output unknown
+after reset), flat timing across the hierarchy, the 13-edge latency rule, the insertion-delay report and the
+targets that sign-off does not measure. Their results are kept with the runs.
+
+Model checking
+--------------
+
+The Murphi models cover the parts of the design where requests collide, each at the smallest size at which the
+collisions occur. ``make model`` runs every model with rumur outside CI, and a model must finish within five
+minutes. Each model also runs once for each of its seeded faults, which are kept with the test cases, and must
+report every one. Among them are a hit that merges into the issuing queue entry (DR-4) and a ring request
+executed again after a core reset (DR-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Scope and size
+     - Checks
+   * - ``bank_pipeline``
+     - One bank a core edge at a time, as the RTL has it: the input skid buffer, the issue decision, the queue,
+       the four in-flight stages, the valid bits, the drain token, readout reads and the clear. Three samples,
+       keys of four values (the largest standing for all ones), two queue entries, five hits a tile.
+     - Each sample reads out as the minimum key of its hits, or all ones. Every accepted hit is held until it is
+       written. One queue entry a sample, at most one ready entry, no sample issued while in flight, no SRAM read
+       of a row written on the same edge, no clear during a write, no overflow. The bank drains.
+   * - ``bank_rmw``
+     - The same bank pipeline without readout reads and with a one-entry input register. Three samples, keys of
+       three values, two queue entries.
+     - Every key taken is written or still on its way. A drained bank holds the minimum key of every sample.
+       One write in flight a sample, one queue entry a sample, no SRAM read of a row written on the same edge.
+       The bank drains.
+   * - ``tile_ring``
+     - The tile protocol and the ring crossing as messages between units. Two ports with lanes two deep, one
+       bank behind one station two deep, at most one hit from each port in a tile, ``FORCE_CLOSE`` as the only
+       register access, two request numbers, both resets asserted and released at any time.
+     - The readout holds exactly the hits accepted in the tile, and no hit reaches the bank behind the drain
+       token. No request is executed twice, and an answer without the error flag belongs to a request executed
+       exactly once and carries its own result. The request word is still while req is high, and the response
+       word is stable for a ring period before it is captured. Every tile closes and the ring node returns to
+       idle.
+
+What the models leave out does not change these properties at their size. The bank models use two queue
+entries where the design has eight, of which at most five are ever used. The tile and ring model has two ports
+instead of four, and it sends the ends as markers in the lanes, which the design replaces by an equivalent wait
+for empty lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States explored
+     - Result
+     - Decisions and findings
+   * - ``bank_pipeline``
+     - not yet reported
+     - not yet reported
+     -
+   * - ``bank_rmw``
+     - not yet reported
+     - not yet reported
+     -
+   * - ``tile_ring``
+     - not yet reported
+     - not yet reported
+     -
+
+Each counterexample becomes a bench case.
