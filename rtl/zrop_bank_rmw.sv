@@ -1,0 +1,167 @@
+// Read, compare and write stages of a bank, from the SRAM read edge to the write register.
+module zrop_bank_rmw
+  import zrop_pkg::*;
+(
+  input  logic                              clk_core,
+  input  logic                              rst_n,
+
+  // ISSUE REGISTER (E7)
+  input  logic                              issue_hit,
+  input  logic                              issue_read,
+  input  logic [INDEX_BITS-1:0]             issue_index,
+  input  logic [KEY_BITS-1:0]               issue_key,
+
+  // SRAMS
+  output logic [SRAMS-1:0]                  sram_read_enable,
+  output logic [SRAM_ROW_BITS-1:0]          sram_read_row,
+  input  logic [SRAMS-1:0][KEY_BITS-1:0]    sram_read_data,
+  output logic [SRAMS-1:0]                  sram_write_enable,
+  output logic [SRAM_ROW_BITS-1:0]          sram_write_row,
+  output logic [KEY_BITS-1:0]               sram_write_data,
+
+  // VALID BITS
+  output logic [INDEX_BITS-1:0]             valid_read_index,
+  input  logic                              valid_read_bit,
+  output logic                              valid_write,
+  output logic [INDEX_BITS-1:0]             valid_write_index,
+
+  // IN-FLIGHT STAGES
+  output logic [2:0]                        stage_hit,          // read, data and write stages
+  output logic [2:0][INDEX_BITS-1:0]        stage_index,
+  output logic                              stages_busy,
+
+  // READOUT
+  output logic                              read_data_valid,
+  output logic [KEY_BITS-1:0]               read_data
+);
+
+  localparam int SRAM_BITS = INDEX_BITS - SRAM_ROW_BITS;
+
+  // SRAM READ (E8)
+  logic [SRAM_BITS-1:0] issue_sram;
+
+  assign issue_sram = issue_index[INDEX_BITS-1:SRAM_ROW_BITS];
+  assign sram_read_row = issue_index[SRAM_ROW_BITS-1:0];
+
+  always_comb begin
+    for (int m = 0; m < SRAMS; m++) begin
+      sram_read_enable[m] = (issue_hit | issue_read) & (issue_sram == SRAM_BITS'(m));
+    end
+  end
+
+  // READ STAGE
+  logic                  read_hit;
+  logic                  read_read;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [KEY_BITS-1:0]   read_key;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      read_hit <= 1'b0;
+      read_read <= 1'b0;
+    end else begin
+      read_hit <= issue_hit;
+      read_read <= issue_read;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    read_index <= issue_index;
+    read_key <= issue_key;
+  end
+
+  // The valid-bit lookup has its own copy of the index, to keep its large select
+  // fanout away from the in-flight compares. It loads only for an access, which
+  // also keeps synthesis from merging it with read_index.
+  always_ff @(posedge clk_core) begin
+    if (issue_hit || issue_read) begin
+      valid_read_index <= issue_index;
+    end
+  end
+
+  // DATA STAGE (E9)
+  logic                  data_hit;
+  logic                  data_read;
+  logic [INDEX_BITS-1:0] data_index;
+  logic [KEY_BITS-1:0]   data_key;
+  logic [KEY_BITS-1:0]   data_word;
+  logic                  data_present;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      data_hit <= 1'b0;
+      data_read <= 1'b0;
+    end else begin
+      data_hit <= read_hit;
+      data_read <= read_read;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    data_index <= read_index;
+    data_key <= read_key;
+    data_word <= sram_read_data[read_index[INDEX_BITS-1:SRAM_ROW_BITS]];
+    data_present <= valid_read_bit;
+  end
+
+  // COMPARE AND WRITE REGISTER (E10)
+  // For a hit the register keeps the hit's key, which is written only when it
+  // is nearer than the stored word or the sample is empty. For a readout read
+  // it holds the word returned on read_data.
+  logic                  write_hit;
+  logic                  write_enable;
+  logic                  write_read;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [KEY_BITS-1:0]   write_key;
+  logic                  nearer;
+
+  assign nearer = data_key < data_word;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      write_hit <= 1'b0;
+      write_enable <= 1'b0;
+      write_read <= 1'b0;
+    end else begin
+      write_hit <= data_hit;
+      write_enable <= data_hit & (~data_present | nearer);
+      write_read <= data_read;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    write_index <= data_index;
+    if (data_read) begin
+      write_key <= data_present ? data_word : '1;
+    end else begin
+      write_key <= data_key;
+    end
+  end
+
+  // SRAM WRITE (E11)
+  assign sram_write_row = write_index[SRAM_ROW_BITS-1:0];
+  assign sram_write_data = write_key;
+  assign valid_write = write_enable;
+  assign valid_write_index = write_index;
+
+  always_comb begin
+    for (int m = 0; m < SRAMS; m++) begin
+      sram_write_enable[m] = write_enable & (write_index[INDEX_BITS-1:SRAM_ROW_BITS] == SRAM_BITS'(m));
+    end
+  end
+
+  // OUTPUTS
+  assign stage_hit = {write_hit, data_hit, read_hit};
+  assign stage_index = {write_index, data_index, read_index};
+  assign stages_busy = read_hit | read_read | data_hit | data_read | write_hit | write_read;
+  assign read_data_valid = write_read;
+  assign read_data = write_key;
+
+  // CHECKS
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!((issue_hit || issue_read) && write_enable && issue_index == write_index));
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+# expect: invariant "one write in flight a sample" failed
+/^       | (compare.valid & compare.sample = s)$/d

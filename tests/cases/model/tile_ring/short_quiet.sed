@@ -1,0 +1,2 @@
+# expect: response word changed less than a ring period before capture
+s/QUIET_EDGES: 8;/QUIET_EDGES: 5;/
