@@ -206,7 +206,8 @@ Meeting requests
      - Taken. The minimum key wins. Counted in ``WINDOW_MERGES`` or ``QUEUE_MERGES`` when it merged with a waiting hit,
        but whether it merged depends on timing, so these two counters are statistics only.
    * - A hit to a sample that is being written
-     - Taken, held in the bank's conflict queue until the write is done, then applied. Counted in ``QUEUED_BANKb``.
+     - Taken, held in the bank's conflict queue until the write is done, then applied. Counted in ``QUEUED_BANKb``,
+       which is a statistic like the merge counters, because whether the sample is still in flight depends on timing.
    * - Equal distances
      - The lower primitive ID wins.
    * - Equal keys
@@ -237,7 +238,8 @@ Resets
 ------
 
 Each clock domain is reset alone by its own pin. Both resets are asserted asynchronously and released through a
-synchronizer in their own domain.
+synchronizer in their own domain. A reset pulse must be low for at least one rising edge of its clock. The edge counts
+below hold when the pin changes outside the setup window of an edge. Otherwise the synchronizer can add one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +253,9 @@ synchronizer in their own domain.
      - Every sample is emptied, the tile tag returns to 0, core registers and counters return to their reset values and
        the readout is abandoned. The ring node answers requests to this node with the error flag.
    * - ``rst_core_n`` high again
-     - Within 12 ``clk_core`` cycles after the pin rises, all four ``hitN_ready`` rise together. The first cycle in
-       which ready is high accepts a beat, and that beat belongs to tile 0.
+     - Call the first rising ``clk_core`` edge at which the pin is sampled high edge 1. All four ``hitN_ready`` rise
+       together just after edge 7 and ``readout_valid`` may rise from then on. A beat can first be transferred at edge
+       8, and it belongs to tile 0.
      - A ring request that was already waiting in the core when the reset ended is answered with the error flag and not
        executed.
    * - ``rst_ring_n`` low
@@ -261,8 +264,9 @@ synchronizer in their own domain.
      - The core finishes any register access it has started, so a write in flight may or may not take effect. The core
        returns its side of the crossing to idle.
    * - ``rst_ring_n`` high again
-     - Within 8 ``clk_ring`` cycles the node passes and takes beats again. A request in the first such cycle is taken,
-       and its response never carries the result of a request from before the reset.
+     - Call the first rising ``clk_ring`` edge at which the pin is sampled high edge 1. The node takes and passes beats
+       that arrive at edge 4 and later, and drops those that arrive earlier. A request taken at edge 4 is answered, and
+       its response never carries the result of a request from before the reset.
      -
 
 The ray-intersection units restart their tile count with a core reset (an integration rule), so that their first tile
@@ -328,7 +332,9 @@ frees is the one that carries an error answer sent at once.
      - ``FORCE_CLOSE``
      - write
      -
-     - ``[1:0]`` tag of the tile to close. Takes effect only while that tag is current and some port has not ended.
+     - ``[1:0]`` tag of the tile to close. Takes effect only while that tag is current and some port has not ended,
+       which includes the clear step once the tag has advanced. The ready of every closed port is low by the time the
+       response leaves.
        Reads 0.
    * - 0x10 to 0x13
      - ``HITS_PORTn``
@@ -365,6 +371,10 @@ frees is the one that carries an error answer sent at once.
      - read, write clears
      - 0
      - tiles whose readout has finished
+
+Unused bits read 0, and a write to ``TILE_TAG`` keeps only its two low bits. ``STATUS[11:8]`` sets a bank's bit when
+that bank has written every hit of the tile and clears all four at the clear step. A request is answered within 24
+``clk_ring`` cycles once an output slot is free.
 
 Counters are 32 bits wide and wrap. A write to a counter clears it, whatever the data. An event in the cycle of the clear
 may or may not be counted. Any other address is unmapped.

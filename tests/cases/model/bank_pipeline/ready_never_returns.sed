@@ -1,0 +1,2 @@
+# expect: deadlock
+s/hit_ready := count <= 1;/hit_ready := count <= 1 \& hit_ready;/
