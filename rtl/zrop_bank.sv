@@ -67,7 +67,7 @@ module zrop_bank
   logic                              queue_full;
   logic                              queue_empty;
   logic                              issue_hit;
-  logic                              issue_read;
+  logic                              issue_readout;
   logic [INDEX_BITS-1:0]             issue_index;
   logic [KEY_BITS-1:0]               issue_key;
 
@@ -98,7 +98,7 @@ module zrop_bank
     .queue_full           (queue_full),
     .queue_empty          (queue_empty),
     .issue_hit            (issue_hit),
-    .issue_read           (issue_read),
+    .issue_readout        (issue_readout),
     .issue_index          (issue_index),
     .issue_key            (issue_key),
     .drain_done           (drain_done),
@@ -144,7 +144,7 @@ module zrop_bank
     .clk_core          (clk_core),
     .rst_n             (reset_n),
     .issue_hit         (issue_hit),
-    .issue_read        (issue_read),
+    .issue_readout     (issue_readout),
     .issue_index       (issue_index),
     .issue_key         (issue_key),
     .sram_read_enable  (sram_read_enable),

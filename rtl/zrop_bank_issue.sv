@@ -17,7 +17,7 @@ module zrop_bank_issue
   input  logic [INDEX_BITS-1:0]             read_index,
 
   // LATER STAGES
-  input  logic [2:0]                        stage_hit,          // read, data and write stages
+  input  logic [2:0]                        stage_hit,          // fetch, data and write stages
   input  logic [2:0][INDEX_BITS-1:0]        stage_index,
   input  logic                              stages_busy,
 
@@ -38,7 +38,7 @@ module zrop_bank_issue
 
   // ISSUE REGISTER (E7)
   output logic                              issue_hit,
-  output logic                              issue_read,
+  output logic                              issue_readout,
   output logic [INDEX_BITS-1:0]             issue_index,
   output logic [KEY_BITS-1:0]               issue_key,
 
@@ -124,10 +124,10 @@ module zrop_bank_issue
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       issue_hit <= 1'b0;
-      issue_read <= 1'b0;
+      issue_readout <= 1'b0;
     end else begin
       issue_hit <= queue_issue | direct;
-      issue_read <= read_valid_q;
+      issue_readout <= read_valid_q;
     end
   end
 
@@ -146,7 +146,7 @@ module zrop_bank_issue
   logic drain_pending;
   logic drain_fire;
 
-  assign drain_fire = drain_pending & ~head_valid & queue_empty & ~issue_hit & ~issue_read & ~stages_busy;
+  assign drain_fire = drain_pending & ~head_valid & queue_empty & ~issue_hit & ~issue_readout & ~stages_busy;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -7,7 +7,7 @@ module zrop_bank_rmw
 
   // ISSUE REGISTER (E7)
   input  logic                              issue_hit,
-  input  logic                              issue_read,
+  input  logic                              issue_readout,
   input  logic [INDEX_BITS-1:0]             issue_index,
   input  logic [KEY_BITS-1:0]               issue_key,
 
@@ -26,7 +26,7 @@ module zrop_bank_rmw
   output logic [INDEX_BITS-1:0]             valid_write_index,
 
   // IN-FLIGHT STAGES
-  output logic [2:0]                        stage_hit,          // read, data and write stages
+  output logic [2:0]                        stage_hit,          // fetch, data and write stages
   output logic [2:0][INDEX_BITS-1:0]        stage_index,
   output logic                              stages_busy,
 
@@ -45,43 +45,43 @@ module zrop_bank_rmw
 
   always_comb begin
     for (int m = 0; m < SRAMS; m++) begin
-      sram_read_enable[m] = (issue_hit | issue_read) & (issue_sram == SRAM_BITS'(m));
+      sram_read_enable[m] = (issue_hit | issue_readout) & (issue_sram == SRAM_BITS'(m));
     end
   end
 
-  // READ STAGE
-  logic                  read_hit;
-  logic                  read_read;
-  logic [INDEX_BITS-1:0] read_index;
-  logic [KEY_BITS-1:0]   read_key;
+  // FETCH STAGE
+  logic                  fetch_hit;
+  logic                  fetch_readout;
+  logic [INDEX_BITS-1:0] fetch_index;
+  logic [KEY_BITS-1:0]   fetch_key;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      read_hit <= 1'b0;
-      read_read <= 1'b0;
+      fetch_hit <= 1'b0;
+      fetch_readout <= 1'b0;
     end else begin
-      read_hit <= issue_hit;
-      read_read <= issue_read;
+      fetch_hit <= issue_hit;
+      fetch_readout <= issue_readout;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    read_index <= issue_index;
-    read_key <= issue_key;
+    fetch_index <= issue_index;
+    fetch_key <= issue_key;
   end
 
   // The valid-bit lookup has its own copy of the index, to keep its large select
   // fanout away from the in-flight compares. It loads only for an access, which
-  // also keeps synthesis from merging it with read_index.
+  // also keeps synthesis from merging it with fetch_index.
   always_ff @(posedge clk_core) begin
-    if (issue_hit || issue_read) begin
+    if (issue_hit || issue_readout) begin
       valid_read_index <= issue_index;
     end
   end
 
   // DATA STAGE (E9)
   logic                  data_hit;
-  logic                  data_read;
+  logic                  data_readout;
   logic [INDEX_BITS-1:0] data_index;
   logic [KEY_BITS-1:0]   data_key;
   logic [KEY_BITS-1:0]   data_word;
@@ -90,17 +90,17 @@ module zrop_bank_rmw
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       data_hit <= 1'b0;
-      data_read <= 1'b0;
+      data_readout <= 1'b0;
     end else begin
-      data_hit <= read_hit;
-      data_read <= read_read;
+      data_hit <= fetch_hit;
+      data_readout <= fetch_readout;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    data_index <= read_index;
-    data_key <= read_key;
-    data_word <= sram_read_data[read_index[INDEX_BITS-1:SRAM_ROW_BITS]];
+    data_index <= fetch_index;
+    data_key <= fetch_key;
+    data_word <= sram_read_data[fetch_index[INDEX_BITS-1:SRAM_ROW_BITS]];
     data_present <= valid_read_bit;
   end
 
@@ -110,7 +110,7 @@ module zrop_bank_rmw
   // it holds the word returned on read_data.
   logic                  write_hit;
   logic                  write_enable;
-  logic                  write_read;
+  logic                  write_readout;
   logic [INDEX_BITS-1:0] write_index;
   logic [KEY_BITS-1:0]   write_key;
   logic                  nearer;
@@ -121,17 +121,17 @@ module zrop_bank_rmw
     if (!rst_n) begin
       write_hit <= 1'b0;
       write_enable <= 1'b0;
-      write_read <= 1'b0;
+      write_readout <= 1'b0;
     end else begin
       write_hit <= data_hit;
       write_enable <= data_hit & (~data_present | nearer);
-      write_read <= data_read;
+      write_readout <= data_readout;
     end
   end
 
   always_ff @(posedge clk_core) begin
     write_index <= data_index;
-    if (data_read) begin
+    if (data_readout) begin
       write_key <= data_present ? data_word : '1;
     end else begin
       write_key <= data_key;
@@ -151,16 +151,16 @@ module zrop_bank_rmw
   end
 
   // OUTPUTS
-  assign stage_hit = {write_hit, data_hit, read_hit};
-  assign stage_index = {write_index, data_index, read_index};
-  assign stages_busy = read_hit | read_read | data_hit | data_read | write_hit | write_read;
-  assign read_data_valid = write_read;
+  assign stage_hit = {write_hit, data_hit, fetch_hit};
+  assign stage_index = {write_index, data_index, fetch_index};
+  assign stages_busy = fetch_hit | fetch_readout | data_hit | data_readout | write_hit | write_readout;
+  assign read_data_valid = write_readout;
   assign read_data = write_key;
 
   // CHECKS
   always_ff @(posedge clk_core) begin
     if (rst_n) begin
-      assert (!((issue_hit || issue_read) && write_enable && issue_index == write_index));
+      assert (!((issue_hit || issue_readout) && write_enable && issue_index == write_index));
     end
   end
 

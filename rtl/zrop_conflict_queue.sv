@@ -7,7 +7,7 @@ module zrop_conflict_queue
   input  logic                              scan_en,
 
   // IN-FLIGHT STAGES
-  input  logic [3:0]                        flight_hit,         // issue, read, data and write stages
+  input  logic [3:0]                        flight_hit,         // issue, fetch, data and write stages
   input  logic [3:0][INDEX_BITS-1:0]        flight_index,
 
   // INCOMING HIT
@@ -125,9 +125,9 @@ module zrop_conflict_queue
   // is needed to pick the oldest.
   //
   // Readiness is registered a cycle ahead to keep the index compares off the
-  // issue decision. In the next cycle the stages hold today's issue, read and
-  // data stages plus the new issue, which can match only an entry loaded now
-  // with the sample of the entry that issues.
+  // issue decision. In the next cycle the stages hold the present issue, fetch
+  // and data stages plus the new issue, which can match only an entry loaded
+  // now with the sample of the entry that issues.
   logic [QUEUE_ENTRIES-1:0] ready_next;
   logic [QUEUE_ENTRIES-1:0] stays_blocked;
 
