@@ -1,0 +1,108 @@
+# SETTINGS
+own_checks_levels := zrop_bank zrop_ingress zrop
+own_checks_out := build/own-checks
+own_checks_threads := 4
+own_checks_cases := tests/cases/own
+# Empty takes each level's routed database where it has one, else its placed one.
+own_checks_stage ?=
+own_checks_stage_flag = $(if $(own_checks_stage),--stage $(own_checks_stage))
+# Four threads, pinned to their own cores.
+own_checks_cpus ?= 8-11
+own_checks_run = taskset -c $(own_checks_cpus)
+own_checks_top ?= zrop
+
+.PHONY: own-signoff own-checks-all-bad scan-shift scan-shift-bad flat-timing flat-timing-bad insertion-report \
+	insertion-report-bad own-checks own-checks-bad
+
+# SCAN SHIFT
+scan-shift: $(addprefix scan-shift-,$(own_checks_levels))
+
+scan-shift-%:
+	$(own_checks_run) python3 scripts/scan_shift.py $* $(own_checks_stage_flag) --out $(own_checks_out)/scan/$*
+
+# Two flops of the level's first chain exchange their scan inputs, which closes a loop and
+# shortens the chain. The check must fail on that chain alone.
+scan-shift-bad: scan-shift-bad-zrop_ingress
+
+scan-shift-bad-%:
+	@mkdir -p $(own_checks_out)/scan-bad/$*
+	@! $(own_checks_run) python3 scripts/scan_shift.py $* $(own_checks_stage_flag) --swap $(own_checks_cases)/scan_swap.txt \
+		--out $(own_checks_out)/scan-bad/$* > $(own_checks_out)/scan-bad/$*.log 2>&1 || \
+		{ cat $(own_checks_out)/scan-bad/$*.log; echo "scan_shift.py passed a broken chain"; exit 1; }
+	@grep '^PASS \|^FAIL \|^SCAN-SHIFT\|^broken' $(own_checks_out)/scan-bad/$*.log
+	@grep -q '^FAIL  scan_in\[0\] .* comes out after' $(own_checks_out)/scan-bad/$*.log || \
+		{ echo "scan_shift.py did not fail the broken chain for its length"; exit 1; }
+	@echo "scan_shift.py failed the broken chain, as it must"
+
+# FLAT TIMING
+flat-timing:
+	$(own_checks_run) python3 scripts/flat_timing.py --top $(own_checks_top) $(own_checks_stage_flag) \
+		--threads $(own_checks_threads) --out $(own_checks_out)/flat/$(own_checks_top)
+
+# Every register-to-register path is bounded to 100 ps after the top's SDC is read, so setup
+# must fail in every mode and corner.
+flat-timing-bad:
+	@mkdir -p $(own_checks_out)/flat-bad
+	@! $(own_checks_run) python3 scripts/flat_timing.py --top $(own_checks_top) $(own_checks_stage_flag) \
+		--threads $(own_checks_threads) --case $(own_checks_cases)/flat_tight.tcl \
+		--out $(own_checks_out)/flat-bad/$(own_checks_top) > $(own_checks_out)/flat-bad/$(own_checks_top).log 2>&1 || \
+		{ cat $(own_checks_out)/flat-bad/$(own_checks_top).log; echo "flat_timing.py passed an impossible constraint"; exit 1; }
+	@grep '^func \|^shift \|^FLAT-TIMING' $(own_checks_out)/flat-bad/$(own_checks_top).log
+	@test $$(grep -c '^\(func\|shift\) .* FAIL .*setup' $(own_checks_out)/flat-bad/$(own_checks_top).log) -eq 4 || \
+		{ echo "flat_timing.py did not fail setup in all four sessions"; exit 1; }
+	@echo "flat_timing.py failed the impossible constraint, as it must"
+
+# INSERTION DELAY
+insertion-report:
+	$(own_checks_run) python3 scripts/insertion_report.py --top $(own_checks_top) $(own_checks_stage_flag) \
+		--threads $(own_checks_threads) --out $(own_checks_out)/insertion/$(own_checks_top)
+
+# Before the clock tree the report must refuse the ideal clocks. Once the top is routed, every
+# late cell delay is raised by half instead, and insertion and skew must both fail.
+insertion-report-bad:
+	@mkdir -p $(own_checks_out)/insertion-bad
+	@! $(own_checks_run) python3 scripts/insertion_report.py --top $(own_checks_top) $(own_checks_stage_flag) \
+		--threads $(own_checks_threads) --case $(own_checks_cases)/insertion_slow_tree.tcl \
+		--out $(own_checks_out)/insertion-bad/$(own_checks_top) > $(own_checks_out)/insertion-bad/$(own_checks_top).log 2>&1 || \
+		{ cat $(own_checks_out)/insertion-bad/$(own_checks_top).log; echo "insertion_report.py passed a slow tree"; exit 1; }
+	@grep '^INSERTION\|^  insertion\|^  skew' $(own_checks_out)/insertion-bad/$(own_checks_top).log
+	@grep -q '^INSERTION FAIL .*\(no clock tree\|insertion and skew over the limit\)' \
+		$(own_checks_out)/insertion-bad/$(own_checks_top).log || \
+		{ echo "insertion_report.py failed the slow tree for another reason"; exit 1; }
+	@echo "insertion_report.py failed, as it must"
+
+# OWN TARGETS
+own-checks:
+	$(own_checks_run) python3 scripts/own_checks.py
+
+# The placed ingress stands for every level, with every cell on SLVT and a fifth of its area in
+# hold buffers, and for both partitions' utilization, which is unrouted. The drops add up to 3.4%
+# on VDD and 1.8% on VSS, and two partitions stand 25 um apart. Every check but the VSS drop must
+# fail, and that one must pass.
+own_checks_bad := $(own_checks_out)/own-bad
+own-checks-bad:
+	@mkdir -p $(own_checks_bad)
+	@openroad -python -no_splash -exit $(own_checks_cases)/mix_bad.py build/zrop_ingress/placed.odb $(own_checks_bad) \
+		> $(own_checks_bad)/mix_bad.log 2>&1 || { cat $(own_checks_bad)/mix_bad.log; exit 1; }
+	@! $(own_checks_run) python3 scripts/own_checks.py \
+		--odb zrop_bank=$(own_checks_bad)/partition.odb --odb zrop_ingress=$(own_checks_bad)/partition.odb \
+		--odb zrop=$(own_checks_bad)/top.odb \
+		$(foreach level,$(own_checks_levels),--report $(level)=$(own_checks_cases)/ir_bad/$(level).json) \
+		--def zrop=$(own_checks_cases)/zrop_channels_bad.def --lef build/zrop_ingress/zrop_ingress.lef \
+		> $(own_checks_bad)/own_checks.log 2>&1 || \
+		{ cat $(own_checks_bad)/own_checks.log; echo "own_checks.py passed every bad input"; exit 1; }
+	@cat $(own_checks_bad)/own_checks.log
+	@for item in hold_buffers slvt_cells ir_drop_VDD utilization_bank utilization_ingress channels; do \
+		grep -q "^FAIL  $$item " $(own_checks_bad)/own_checks.log || \
+			{ echo "own_checks.py did not fail $$item"; exit 1; }; \
+	done
+	@grep -q '^PASS  ir_drop_VSS ' $(own_checks_bad)/own_checks.log || { echo "own_checks.py failed a good VSS drop"; exit 1; }
+	@echo "own_checks.py failed every bad input and passed the good one, as it must"
+
+# ALL
+# Every check runs, so that one failure does not hide another.
+own-signoff:
+	$(MAKE) --no-print-directory --keep-going scan-shift flat-timing insertion-report own-checks
+
+own-checks-all-bad:
+	$(MAKE) --no-print-directory --keep-going scan-shift-bad flat-timing-bad insertion-report-bad own-checks-bad

@@ -1,0 +1,2 @@
+# Half again on every late cell delay, which stretches the clock tree far past its budget.
+set_timing_derate -late -cell_delay 1.5
