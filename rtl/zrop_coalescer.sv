@@ -57,68 +57,84 @@ module zrop_coalescer
   endfunction
 
   // WINDOW
-  logic [ENTRIES-1:0]                               slot_valid;
-  logic [ENTRIES-1:0][SAMPLE_BITS-1:0]              slot_sample;
-  logic [ENTRIES-1:0][KEY_BITS-1:0]                 slot_key;
-  logic [COUNT_BITS-1:0]                            free_count;     // free slots less the merges of the last cycle
-  logic [PORTS-1:0]                                 merged_last;
+  logic [ENTRIES-1:0]                          slot_valid;
+  logic [SAMPLE_BITS-1:0]                      slot_sample [ENTRIES];
+  logic [KEY_BITS-1:0]                         slot_key [ENTRIES];
+  logic [COUNT_BITS-1:0]                       free_count;              // free slots less the merges of the last cycle
 
   // AGE ORDER: A HEAD REGISTER AND A QUEUE OF LATER SLOTS A LANE
-  logic [PORTS-1:0]                                 head_present;
-  logic [PORTS-1:0][ENTRIES-1:0]                    head_slot;
-  logic [PORTS-1:0][QUEUE_DEPTH-1:0][SLOT_BITS-1:0] order_slot;
-  logic [PORTS-1:0][QUEUE_DEPTH-1:0][1:0]           order_bank;
-  logic [PORTS-1:0][QUEUE_BITS-1:0]                 order_head;
-  logic [PORTS-1:0][QUEUE_BITS-1:0]                 order_tail;
-  logic [PORTS-1:0][COUNT_BITS-1:0]                 order_count;
+  logic [PORTS-1:0]                            head_present;
+  logic [PORTS-1:0]                            head_blocked;            // the head slot may still take a merged key
+  logic [ENTRIES-1:0]                          head_slot [PORTS];
+  logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0]       order_slot [PORTS];
+  logic [QUEUE_DEPTH-1:0][1:0]                 order_bank [PORTS];
+  logic [QUEUE_BITS-1:0]                       order_head [PORTS];
+  logic [QUEUE_BITS-1:0]                       order_tail [PORTS];
 
   // E1 REGISTERS
-  logic [PORTS-1:0]                                 e1_valid;
-  logic [PORTS-1:0][SAMPLE_BITS-1:0]                e1_sample;
-  logic [PORTS-1:0][KEY_BITS-1:0]                   e1_key;
-  logic [PORTS-1:0][ENTRIES-1:0]                    e1_slot;        // one window slot of the same sample
-  logic [PORTS-1:0][PORTS-1:0]                      e1_lane;        // one hit of the same sample that was in E1
+  logic [PORTS-1:0]                            e1_valid;
+  logic [SAMPLE_BITS-1:0]                      e1_sample [PORTS];
+  logic [KEY_BITS-1:0]                         e1_key [PORTS];
+  logic [ENTRIES-1:0]                          e1_slot [PORTS];         // one window slot of the same sample
+  logic [PORTS-1:0]                            e1_lane [PORTS];         // one hit of the same sample that was in E1
+  logic [ENTRIES-1:0]                          e1_lane_merge [PORTS];   // slot that hit merges into, if it merges
+  logic [ENTRIES-1:0]                          e1_lane_fill [PORTS];    // slot that hit takes otherwise
 
-  // SLOTS WRITTEN AT THE LAST EDGE
-  logic [PORTS-1:0]                                 wrote;
-  logic [PORTS-1:0][ENTRIES-1:0]                    wrote_slot;
+  // HITS THAT ENTERED AT THE LAST EDGE
+  logic [PORTS-1:0]                            wrote;
+  logic [PORTS-1:0]                            pend_valid;              // merged
+  logic [ENTRIES-1:0]                          pend_slot [PORTS];       // slot merged into, zero otherwise
+  logic [KEY_BITS-1:0]                         pend_key [PORTS];
 
-  // MERGES DECIDED AT THE LAST EDGE
-  logic [PORTS-1:0]                                 pend_valid;
-  logic [PORTS-1:0][ENTRIES-1:0]                    pend_slot;
-  logic [PORTS-1:0][KEY_BITS-1:0]                   pend_key;
+  // MERGES COMPARED IN THE LAST CYCLE
+  logic [ENTRIES-1:0]                          nearer;                  // a merged key below the slot key is being written
+  logic [ENTRIES-1:0]                          resolve_slot [PORTS];
+  logic [KEY_BITS-1:0]                         resolve_key [PORTS];
 
-  logic                                             advance;
-  logic [PORTS-1:0]                                 enter;
-  logic [PORTS-1:0][ENTRIES-1:0]                    window_match;
-  logic [PORTS-1:0][ENTRIES-1:0]                    window_pick;
-  logic [PORTS-1:0][PORTS-1:0]                      lane_match;
-  logic [PORTS-1:0][PORTS-1:0]                      lane_pick;
-  logic [PORTS-1:0][ENTRIES-1:0]                    candidate;
-  logic [PORTS-1:0][SLOT_BITS-1:0]                  candidate_number;
-  logic [ENTRIES-1:0]                               leaving;
-  logic [ENTRIES-1:0]                               may_leave;
-  logic [ENTRIES-1:0]                               pending;
-  logic [ENTRIES-1:0][KEY_BITS-1:0]                 offer_key;
-  logic [PORTS-1:0]                                 replace;
-  logic [PORTS-1:0]                                 queued;
-  logic [PORTS-1:0]                                 push;
-  logic [PORTS-1:0]                                 pop;
-  logic [PORTS-1:0][ENTRIES-1:0]                    target;
-  logic [PORTS-1:0][SAMPLE_BITS-1:0]                target_sample;
-  logic [PORTS-1:0]                                 target_live;
-  logic [PORTS-1:0]                                 target_shared;
-  logic [PORTS-1:0]                                 merge;
-  logic [PORTS-1:0]                                 allocate;
-  logic [PORTS-1:0][ENTRIES-1:0]                    fill_select;
-  logic [ENTRIES-1:0]                               fill;
-  logic [ENTRIES-1:0]                               lower;
-  logic [ENTRIES-1:0]                               allocated;
-  logic [ENTRIES-1:0][SAMPLE_BITS-1:0]              fill_sample;
-  logic [ENTRIES-1:0][KEY_BITS-1:0]                 write_key;
-  logic [COUNT_BITS-1:0]                            free_next;
-  logic [ENTRIES-1:0][2*PORTS-1:0]                  writers;
-  logic [31:0]                                      ordered;
+  // STAGE LOGIC
+  logic                                        advance;
+  logic [PORTS-1:0]                            enter;
+  logic [ENTRIES-1:0]                          window_match [PORTS];
+  logic [ENTRIES-1:0]                          window_pick [PORTS];
+  logic [PORTS-1:0]                            lane_match [PORTS];
+  logic [PORTS-1:0]                            lane_pick [PORTS];
+  logic [ENTRIES-1:0]                          lane_merge [PORTS];
+  logic [ENTRIES-1:0]                          lane_fill [PORTS];
+  logic [ENTRIES-1:0]                          candidate [PORTS];
+  logic [SLOT_BITS-1:0]                        candidate_number [PORTS];
+  logic [ENTRIES-1:0]                          leaving;
+  logic [ENTRIES-1:0]                          may_leave;
+  logic [ENTRIES-1:0]                          pending;
+  logic [KEY_BITS-1:0]                         offer_key [ENTRIES];
+  logic [ENTRIES-1:0]                          resolving;
+  logic [KEY_BITS-1:0]                         resolve_data [ENTRIES];
+  logic [KEY_BITS-1:0]                         current_key [ENTRIES];
+  logic [PORTS-1:0]                            replace;
+  logic [PORTS-1:0]                            queued;
+  logic [QUEUE_BITS-1:0]                       head_next [PORTS];
+  logic [QUEUE_BITS-1:0]                       tail_next [PORTS];
+  logic [PORTS-1:0]                            push;
+  logic [PORTS-1:0]                            pop;
+  logic [ENTRIES-1:0]                          targeted;
+  logic [ENTRIES-1:0]                          queue_front [PORTS];
+  logic [ENTRIES-1:0]                          target [PORTS];
+  logic [SAMPLE_BITS-1:0]                      target_sample [PORTS];
+  logic [PORTS-1:0]                            target_live;
+  logic [PORTS-1:0]                            target_shared;
+  logic [PORTS-1:0]                            merge;
+  logic [PORTS-1:0]                            allocate;
+  logic [ENTRIES-1:0]                          fill_select [PORTS];
+  logic [ENTRIES-1:0]                          fill;
+  logic [ENTRIES-1:0]                          allocated;
+  logic [SAMPLE_BITS-1:0]                      fill_sample [ENTRIES];
+  logic [KEY_BITS-1:0]                         write_key [ENTRIES];
+  logic [COUNT_BITS-1:0]                       free_next;
+
+  // CHECK LOGIC
+  logic [2*PORTS-1:0]                          writers [ENTRIES];
+  logic [31:0]                                 ordered;
+  logic [PORTS-1:0]                            sample_kept;
+  logic [PORTS-1:0]                            pending_valid;
 
   // ADVANCE INTO THE WINDOW
   // Every E1 hit is given a free slot whether it merges or not, and the lanes
@@ -160,6 +176,19 @@ module zrop_coalescer
     end
   end
 
+  // Both slots that the matched E1 hit may write are registered with the
+  // match, which leaves E2 a two-way choice.
+  always_comb begin
+    for (int lane = 0; lane < PORTS; lane++) begin
+      lane_merge[lane] = '0;
+      lane_fill[lane] = '0;
+      for (int other = 0; other < PORTS; other++) begin
+        lane_merge[lane] = lane_merge[lane] | (target[other] & {ENTRIES{lane_pick[lane][other]}});
+        lane_fill[lane] = lane_fill[lane] | (candidate[other] & {ENTRIES{lane_pick[lane][other]}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < PORTS; lane++) begin
       if (lane_ready[lane]) begin
@@ -167,6 +196,8 @@ module zrop_coalescer
         e1_key[lane] <= lane_key[lane];
         e1_slot[lane] <= window_pick[lane];
         e1_lane[lane] <= lane_pick[lane];
+        e1_lane_merge[lane] <= lane_merge[lane];
+        e1_lane_fill[lane] <= lane_fill[lane];
       end
     end
   end
@@ -202,16 +233,17 @@ module zrop_coalescer
   end
 
   // LANE HEADS
-  // A head whose slot still has a merge to resolve is held back for a cycle.
   always_comb begin
     leaving = '0;
     may_leave = '0;
     pending = '0;
+    resolving = '0;
     for (int lane = 0; lane < PORTS; lane++) begin
-      pending = pending | (pend_slot[lane] & {ENTRIES{pend_valid[lane]}});
+      pending = pending | pend_slot[lane];
+      resolving = resolving | resolve_slot[lane];
     end
     for (int lane = 0; lane < PORTS; lane++) begin
-      head_valid[lane] = head_present[lane] & ~|(head_slot[lane] & pending);
+      head_valid[lane] = head_present[lane] & ~head_blocked[lane];
       head_index[lane] = '0;
       head_key[lane] = '0;
       for (int slot = 0; slot < ENTRIES; slot++) begin
@@ -226,21 +258,26 @@ module zrop_coalescer
   // E2 MERGE
   // A hit merges into the slot written by the E1 hit it matched, else into the
   // slot it matched in the window. Either may be stale by now, so the slot must
-  // still hold the sample, must not be a head that its bank could take this
-  // cycle, and must not be the target of a lower lane. Otherwise the hit takes
-  // a slot of its own, which is safe because the minimum does not depend on
-  // order.
+  // still be valid, must not be a head that its bank could take this cycle,
+  // and must not be the target of a lower lane. Otherwise the hit takes a slot
+  // of its own, which is safe because the minimum does not depend on order.
+  // A slot that is still valid holds the same sample: slots are only
+  // allocated when every E1 hit enters, so none is refilled between a hit's
+  // compare and its merge. The assertion merge_same_sample checks this.
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
-      logic [ENTRIES-1:0] lane_slot;
-      logic               from_lane;
+      logic from_lane;
+      logic lane_merged;
 
-      lane_slot = '0;
       from_lane = |(e1_lane[lane] & wrote);
-      for (int other = 0; other < PORTS; other++) begin
-        lane_slot = lane_slot | (wrote_slot[other] & {ENTRIES{e1_lane[lane][other] & wrote[other]}});
+      lane_merged = |(e1_lane[lane] & pend_valid);
+      if (!from_lane) begin
+        target[lane] = e1_slot[lane];
+      end else if (lane_merged) begin
+        target[lane] = e1_lane_merge[lane];
+      end else begin
+        target[lane] = e1_lane_fill[lane];
       end
-      target[lane] = from_lane ? lane_slot : e1_slot[lane];
 
       target_sample[lane] = '0;
       for (int slot = 0; slot < ENTRIES; slot++) begin
@@ -249,11 +286,13 @@ module zrop_coalescer
       target_live[lane] = |(target[lane] & slot_valid & ~may_leave);
 
       target_shared[lane] = 1'b0;
-      for (int other = 0; other < lane; other++) begin
-        target_shared[lane] = target_shared[lane] | (e1_valid[other] & (|(target[lane] & target[other])));
+      for (int other = 0; other < PORTS; other++) begin
+        if (other < lane) begin
+          target_shared[lane] = target_shared[lane] | (e1_valid[other] & (|(target[lane] & target[other])));
+        end
       end
 
-      merge[lane] = enter[lane] & target_live[lane] & ~target_shared[lane] & (target_sample[lane] == e1_sample[lane]);
+      merge[lane] = enter[lane] & target_live[lane] & ~target_shared[lane];
       allocate[lane] = enter[lane] & ~merge[lane];
     end
   end
@@ -261,30 +300,50 @@ module zrop_coalescer
   assign merged = merge;
 
   // MERGE RESOLVE
-  // The key of a merge is compared one cycle after the decision, by a compare
-  // beside each slot, to keep the 64-bit compare and the wide key read off the
-  // arbiter path. The slot cannot leave meanwhile, because its head is held
-  // back, and only one merge a cycle names a slot.
+  // A merged key is compared with its slot one cycle after the decision, by a
+  // compare beside each slot, and written in the cycle after that. This keeps
+  // the 64-bit compare off both the arbiter path and the wide write enables.
+  // The compare takes the key being written in the same cycle, so merges into
+  // one slot may follow each other in every cycle. The slot is kept from
+  // leaving until the last write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_valid <= '0;
+      for (int lane = 0; lane < PORTS; lane++) begin
+        pend_slot[lane] <= '0;
+        resolve_slot[lane] <= '0;
+      end
     end else begin
       pend_valid <= merge;
+      for (int lane = 0; lane < PORTS; lane++) begin
+        pend_slot[lane] <= target[lane] & {ENTRIES{merge[lane]}};
+        resolve_slot[lane] <= pend_slot[lane];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    pend_slot <= target;
-    pend_key <= e1_key;
+    for (int lane = 0; lane < PORTS; lane++) begin
+      pend_key[lane] <= e1_key[lane];
+      resolve_key[lane] <= pend_key[lane];
+    end
   end
 
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
       offer_key[slot] = '0;
+      resolve_data[slot] = '0;
       for (int lane = 0; lane < PORTS; lane++) begin
-        offer_key[slot] = offer_key[slot] | (pend_key[lane] & {KEY_BITS{pend_valid[lane] & pend_slot[lane][slot]}});
+        offer_key[slot] = offer_key[slot] | (pend_key[lane] & {KEY_BITS{pend_slot[lane][slot]}});
+        resolve_data[slot] = resolve_data[slot] | (resolve_key[lane] & {KEY_BITS{resolve_slot[lane][slot]}});
       end
-      lower[slot] = pending[slot] & key_less(offer_key[slot], slot_key[slot]);
+      current_key[slot] = nearer[slot] ? resolve_data[slot] : slot_key[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      nearer[slot] <= pending[slot] & key_less(offer_key[slot], current_key[slot]);
     end
   end
 
@@ -306,7 +365,7 @@ module zrop_coalescer
         write_key[slot] = write_key[slot] | (e1_key[lane] & {KEY_BITS{fill_select[lane][slot]}});
       end
       if (!fill[slot]) begin
-        write_key[slot] = offer_key[slot];
+        write_key[slot] = resolve_data[slot];
       end
     end
   end
@@ -324,7 +383,7 @@ module zrop_coalescer
       if (fill[slot]) begin
         slot_sample[slot] <= fill_sample[slot];
       end
-      if (fill[slot] | lower[slot]) begin
+      if (fill[slot] | nearer[slot]) begin
         slot_key[slot] <= write_key[slot];
       end
     end
@@ -338,16 +397,10 @@ module zrop_coalescer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < PORTS; lane++) begin
-      wrote_slot[lane] <= merge[lane] ? target[lane] : candidate[lane];
-    end
-  end
-
   // FREE COUNT
-  // Each entering hit is counted as an allocation; a hit that merged hands its
-  // slot back one cycle later. The count so never exceeds the free slots.
-  // The grants arrive late in the cycle, so they are added last.
+  // Each entering hit is counted as an allocation, and a hit that merged hands
+  // its slot back one cycle later. The count therefore never exceeds the free
+  // slots. The grants arrive late in the cycle and are added last.
   always_comb begin
     logic [COUNT_BITS-1:0] early;
     logic [COUNT_BITS-1:0] granted;
@@ -355,7 +408,7 @@ module zrop_coalescer
     early = free_count;
     granted = '0;
     for (int lane = 0; lane < PORTS; lane++) begin
-      early = early + COUNT_BITS'(merged_last[lane]) - COUNT_BITS'(enter[lane]);
+      early = early + COUNT_BITS'(pend_valid[lane]) - COUNT_BITS'(enter[lane]);
       granted = granted + COUNT_BITS'(head_grant[lane]);
     end
     free_next = early + granted;
@@ -364,10 +417,8 @@ module zrop_coalescer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= COUNT_BITS'(ENTRIES);
-      merged_last <= '0;
     end else begin
       free_count <= free_next;
-      merged_last <= merge;
     end
   end
 
@@ -377,11 +428,22 @@ module zrop_coalescer
   // The queue tail is written on every entering hit. A lane never holds all
   // slots while a hit enters, so the tail is never a live entry.
   always_comb begin
+    targeted = '0;
+    for (int lane = 0; lane < PORTS; lane++) begin
+      targeted = targeted | (target[lane] & ~may_leave & {ENTRIES{enter[lane]}}) | pend_slot[lane];
+    end
+    for (int lane = 0; lane < PORTS; lane++) begin
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        queue_front[lane][slot] = order_slot[lane][order_head[lane]] == SLOT_BITS'(slot);
+      end
+    end
     for (int lane = 0; lane < PORTS; lane++) begin
       replace[lane] = ~head_present[lane] | head_grant[lane];
-      queued[lane] = order_count[lane] != '0;
+      queued[lane] = order_head[lane] != order_tail[lane];
       pop[lane] = head_grant[lane] & queued[lane];
       push[lane] = allocate[lane] & ~(replace[lane] & ~queued[lane]);
+      head_next[lane] = (order_head[lane] == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : order_head[lane] + 1'b1;
+      tail_next[lane] = (order_tail[lane] == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : order_tail[lane] + 1'b1;
     end
   end
 
@@ -397,13 +459,31 @@ module zrop_coalescer
     end
   end
 
+  // A head is held back for a cycle whenever an entering hit named its slot
+  // and could merge into it, and again while a merge into it is being
+  // compared. Using the names rather than the merge decision keeps this off
+  // the merge path. A held head whose bank can take a beat refuses new merges,
+  // so it leaves two cycles later even while its sample keeps arriving. A new
+  // head taken from a candidate is a free slot, which no merge can name.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_blocked <= '0;
+    end else begin
+      for (int lane = 0; lane < PORTS; lane++) begin
+        if (replace[lane]) begin
+          head_blocked[lane] <= queued[lane] & |(queue_front[lane] & targeted);
+        end else begin
+          head_blocked[lane] <= |(head_slot[lane] & targeted);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < PORTS; lane++) begin
       if (replace[lane]) begin
         if (queued[lane]) begin
-          for (int slot = 0; slot < ENTRIES; slot++) begin
-            head_slot[lane][slot] <= order_slot[lane][order_head[lane]] == SLOT_BITS'(slot);
-          end
+          head_slot[lane] <= queue_front[lane];
           head_bank[lane] <= order_bank[lane][order_head[lane]];
         end else begin
           head_slot[lane] <= candidate[lane];
@@ -422,23 +502,21 @@ module zrop_coalescer
     end
   end
 
+  // The queue never fills, because a lane holds at most ENTRIES - 4 slots
+  // while a hit enters, so equal pointers mean an empty queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_head <= '0;
-      order_tail <= '0;
-      order_count <= '0;
+      for (int lane = 0; lane < PORTS; lane++) begin
+        order_head[lane] <= '0;
+        order_tail[lane] <= '0;
+      end
     end else begin
       for (int lane = 0; lane < PORTS; lane++) begin
         if (pop[lane]) begin
-          order_head[lane] <= (order_head[lane] == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : order_head[lane] + 1'b1;
+          order_head[lane] <= head_next[lane];
         end
         if (push[lane]) begin
-          order_tail[lane] <= (order_tail[lane] == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : order_tail[lane] + 1'b1;
-        end
-        if (push[lane] & ~pop[lane]) begin
-          order_count[lane] <= order_count[lane] + 1'b1;
-        end else if (pop[lane] & ~push[lane]) begin
-          order_count[lane] <= order_count[lane] - 1'b1;
+          order_tail[lane] <= tail_next[lane];
         end
       end
     end
@@ -451,18 +529,24 @@ module zrop_coalescer
     merge_one_slot: assert property (@(posedge clk) disable iff (!rst_n) !e1_valid[lane] || (target[lane] & (target[lane] - 1'b1)) == '0);
     allocate_free: assert property (@(posedge clk) disable iff (!rst_n) !allocate[lane] || $countones(candidate[lane] & ~slot_valid) == 1);
     grant_head: assert property (@(posedge clk) disable iff (!rst_n) !head_grant[lane] || head_valid[lane]);
-    pending_live: assert property (@(posedge clk) disable iff (!rst_n) !pend_valid[lane] || (pend_slot[lane] & slot_valid) != '0);
+    merge_same_sample: assert property (@(posedge clk) disable iff (!rst_n) sample_kept[lane]);
+    pending_live: assert property (@(posedge clk) disable iff (!rst_n) pending_valid[lane]);
+    pending_held: assert property (@(posedge clk) disable iff (!rst_n) (leaving & (pending | resolving)) == '0);
   end
 
   always_comb begin
+    for (int lane = 0; lane < PORTS; lane++) begin
+      sample_kept[lane] = ~merge[lane] | (target_sample[lane] == e1_sample[lane]);
+      pending_valid[lane] = ~pend_valid[lane] | (|(pend_slot[lane] & slot_valid));
+    end
     ordered = '0;
     for (int lane = 0; lane < PORTS; lane++) begin
-      ordered = ordered + 32'(head_present[lane]) + 32'(order_count[lane]);
+      ordered = ordered + 32'(head_present[lane]) + (32'(order_tail[lane]) + QUEUE_DEPTH - 32'(order_head[lane])) % QUEUE_DEPTH;
     end
     for (int slot = 0; slot < ENTRIES; slot++) begin
       for (int lane = 0; lane < PORTS; lane++) begin
         writers[slot][lane] = fill_select[lane][slot];
-        writers[slot][PORTS+lane] = pend_valid[lane] & pend_slot[lane][slot];
+        writers[slot][PORTS+lane] = resolve_slot[lane][slot];
       end
     end
   end
@@ -471,9 +555,9 @@ module zrop_coalescer
     one_writer: assert property (@(posedge clk) disable iff (!rst_n) (writers[slot] & (writers[slot] - 1'b1)) == '0);
   end
 
-  fill_free: assert property (@(posedge clk) disable iff (!rst_n) (fill & pending) == '0);
+  fill_free: assert property (@(posedge clk) disable iff (!rst_n) (fill & (pending | resolving)) == '0);
   leave_expected: assert property (@(posedge clk) disable iff (!rst_n) (leaving & ~may_leave) == '0);
-  window_count: assert property (@(posedge clk) disable iff (!rst_n) 32'(free_count) + $countones(merged_last) + $countones(slot_valid) == ENTRIES);
+  window_count: assert property (@(posedge clk) disable iff (!rst_n) 32'(free_count) + $countones(pend_valid) + $countones(slot_valid) == ENTRIES);
   order_total: assert property (@(posedge clk) disable iff (!rst_n) ordered == $countones(slot_valid));
 
 endmodule

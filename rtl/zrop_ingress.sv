@@ -43,7 +43,7 @@ module zrop_ingress
   logic                               open_pulse;
   logic                               close_pulse;
   logic                               drained;          // drain tokens sent for this tile
-  logic [PORTS-1:0][1:0]              opcode;
+  logic [1:0]                         opcode [PORTS];
   logic [PORTS-1:0]                   current;          // tag of the current tile
   logic [PORTS-1:0]                   taken;
   logic [PORTS-1:0]                   carries_hit;
@@ -82,14 +82,12 @@ module zrop_ingress
   // HIT DECODE
   // Beats are classified as they are taken. Dropped beats and ends without a
   // hit never enter the skid buffers.
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      opcode[port] = hit_data[port][HIT_OPCODE_LSB +: 2];
-      current[port] = hit_data[port][HIT_TAG_LSB +: TAG_BITS] == tag;
-      reserved[port] = opcode[port] == OP_RESERVED;
-      carries_hit[port] = current[port] & ((opcode[port] == OP_HIT) | (opcode[port] == OP_HIT_LAST));
-      carries_end[port] = current[port] & ((opcode[port] == OP_HIT_LAST) | (opcode[port] == OP_END));
-    end
+  for (genvar port = 0; port < PORTS; port++) begin : g_decode
+    assign opcode[port] = hit_data[port][HIT_OPCODE_LSB +: 2];
+    assign current[port] = hit_data[port][HIT_TAG_LSB +: TAG_BITS] == tag;
+    assign reserved[port] = opcode[port] == OP_RESERVED;
+    assign carries_hit[port] = current[port] & ((opcode[port] == OP_HIT) | (opcode[port] == OP_HIT_LAST));
+    assign carries_end[port] = current[port] & ((opcode[port] == OP_HIT_LAST) | (opcode[port] == OP_END));
   end
 
   assign hit_ready = skid_ready & ~port_ended;
@@ -129,39 +127,39 @@ module zrop_ingress
 
   // E1 AND E2 WINDOW
   zrop_coalescer u_coalescer (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .lane_valid  (lane_valid),
-    .lane_ready  (lane_ready),
-    .lane_sample (lane_sample),
-    .lane_key    (lane_key),
-    .head_valid  (head_valid),
-    .head_bank   (head_bank),
-    .head_index  (head_index),
-    .head_key    (head_key),
-    .head_grant  (head_grant),
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .lane_valid    (lane_valid),
+    .lane_ready    (lane_ready),
+    .lane_sample   (lane_sample),
+    .lane_key      (lane_key),
+    .head_valid    (head_valid),
+    .head_bank     (head_bank),
+    .head_index    (head_index),
+    .head_key      (head_key),
+    .head_grant    (head_grant),
     .channel_ready (channel_ready),
-    .empty       (window_empty),
-    .merged      (merged)
+    .empty         (window_empty),
+    .merged        (merged)
   );
 
   // E3 CROSSBAR
   zrop_xbar u_xbar (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .head_valid  (head_valid),
-    .head_bank   (head_bank),
-    .head_index  (head_index),
-    .head_key    (head_key),
-    .head_grant  (head_grant),
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .head_valid    (head_valid),
+    .head_bank     (head_bank),
+    .head_index    (head_index),
+    .head_key      (head_key),
+    .head_grant    (head_grant),
     .channel_ready (channel_ready),
-    .drain       (drain),
-    .drain_ready (drain_ready),
-    .bank_valid  (bank_valid),
-    .bank_ready  (bank_ready),
-    .bank_drain  (bank_drain),
-    .bank_index  (bank_index),
-    .bank_key    (bank_key)
+    .drain         (drain),
+    .drain_ready   (drain_ready),
+    .bank_valid    (bank_valid),
+    .bank_ready    (bank_ready),
+    .bank_drain    (bank_drain),
+    .bank_index    (bank_index),
+    .bank_key      (bank_key)
   );
 
   // DRAIN

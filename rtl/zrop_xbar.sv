@@ -27,10 +27,10 @@ module zrop_xbar
 
   localparam int BEAT_BITS = 1 + INDEX_BITS + KEY_BITS;
 
-  logic [BANKS-1:0][PORTS-1:0]      request;
-  logic [BANKS-1:0][PORTS-1:0]      grant;
-  logic [BANKS-1:0][INDEX_BITS-1:0] chosen_index;
-  logic [BANKS-1:0][KEY_BITS-1:0]   chosen_key;
+  logic [PORTS-1:0]      request [BANKS];
+  logic [PORTS-1:0]      grant [BANKS];
+  logic [INDEX_BITS-1:0] chosen_index [BANKS];
+  logic [KEY_BITS-1:0]   chosen_key [BANKS];
 
   // REQUESTS
   always_comb begin
@@ -84,6 +84,6 @@ module zrop_xbar
   end
 
   // CHECKS
-  drain_alone: assert property (@(posedge clk) disable iff (!rst_n) !drain || (grant == '0 && drain_ready));
+  drain_alone: assert property (@(posedge clk) disable iff (!rst_n) !drain || (head_grant == '0 && drain_ready));
 
 endmodule
