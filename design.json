@@ -61,7 +61,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=7 +jitter=25",
       "+test=ties",
       "+test=backpressure",
       "+test=core_reset",
@@ -69,8 +69,9 @@
       "+test=ring",
       "+test=tags",
       "+test=hazards",
-      "+test=mixed",
-      "+test=dense"
+      "+test=mixed +seed=3 +jitter=10",
+      "+test=dense +seed=11 +jitter=15",
+      "+test=bank"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,7 @@ OP_HIT_LAST = 1
 OP_END = 2
 OP_RESERVED = 3
 PORTS = 4
+BANKS = 4
 PIXELS = 1024
 SAMPLES = 4096
 KEY_MASK = (1 << 64) - 1
@@ -48,7 +49,8 @@ WAIT_SENT = 0x11             # waits until every released beat is transferred
 WAIT_CORE = 0x12             # first: clk_core cycles
 WAIT_RING = 0x13             # first: clk_ring cycles
 READY_PERCENT = 0x14         # first: chance of readout_ready in each cycle
-THROUGHPUT = 0x15            # first: warm-up cycles, second: window; prints the figure
+THROUGHPUT = 0x15            # first: warm-up cycles, second: window; prints the figure unless later
+FAIRNESS = 0x16              # first: warm-up cycles, second: window, payload: ports that share a bank
 EXPECT_SAMPLE = 0x20         # first: sample {y, x, s}, payload: key
 CHECK_TILE = 0x21            # compares the next 1,024 readout beats with the expected samples
 RING_READ = 0x30             # payload: [71:64] address, [63:32] mask, [31:0] value
@@ -67,7 +69,9 @@ FLAG_CLOSES = 0x02           # FORCE_CLOSE write takes effect
 FLAG_ENDS_PORT = 0x04        # beat ends its port
 FLAG_IN_READOUT = 0x01       # core reset part-way through a readout
 FLAG_RING_DURING = 0x02      # ring request while the core is in reset
-FLAG_MEASURE = 0x01          # ring reset that finds when the node works again
+FLAG_RING_AFTER = 0x04       # ring requests on either side of the end of the refusal window
+FLAG_MEASURE = 0x01          # ring reset that checks the edge at which the node works again
+FLAG_LATER = 0x01            # throughput measured again after other traffic
 FLAG_IN_FLIGHT = 0x02        # ring reset with a write in flight
 NO_SEGMENT = 0xFFFF
 
@@ -236,8 +240,11 @@ class Script:
     def ready_percent(self, percent):
         self.emit(READY_PERCENT, first=percent)
 
-    def throughput(self, warmup, window):
-        self.emit(THROUGHPUT, first=warmup, second=window)
+    def throughput(self, warmup, window, later=False):
+        self.emit(THROUGHPUT, flags=FLAG_LATER if later else 0, first=warmup, second=window)
+
+    def fairness(self, warmup, window, ports):
+        self.emit(FAIRNESS, first=warmup, second=window, payload=ports)
 
     # readout
 
@@ -343,19 +350,22 @@ def random_streams(rng, tag, beats, pool=None, idle=0.3):
 
 # RUNS
 
-def run_workload():
-    script = Script("workload", 1)
-    rng = script.rng
-    tag = script.model.tag
-    length = 1400
+def sustained_streams(rng, tag, length):
+    """Every port sends a hit a cycle to a bank of its own, with no sample repeated within 16 hits."""
     streams = [[] for _ in range(PORTS)]
     for port in range(PORTS):
         for step in range(length):
             pixel = step % PIXELS
             streams[port].append((hit_word(random_key(rng), sample_of(pixel, port), tag), 0))
-    ended_streams(streams, tag, rng, separate=False)
+    return ended_streams(streams, tag, rng, separate=False)
+
+
+def run_workload():
+    script = Script("workload", 1)
+    rng = script.rng
+    tag = script.model.tag
     script.ready_percent(100)
-    script.play(streams)
+    script.play(sustained_streams(rng, tag, 1400))
     script.throughput(100, 1000)
     script.wait_sent()
     script.tile()
@@ -453,6 +463,7 @@ def run_backpressure():
     ended_streams(streams, tag, rng)
     script.ready_percent(25)
     script.play(streams)
+    script.fairness(60, 200, 0b0011)
     script.wait_sent()
     script.tile()
     script.counters()
@@ -495,7 +506,7 @@ def run_core_reset():
             after[port].append((hit_word(random_key(rng), sample, 0), 0 if step < 4 else gap(rng, 0.5)))
     script.play(ended_streams(after, 0, rng, separate=False), fresh)
     script.wait_core(150)
-    script.emit(CORE_RESET, flags=FLAG_RING_DURING, first=40, second=discarded)
+    script.emit(CORE_RESET, flags=FLAG_RING_DURING | FLAG_RING_AFTER, first=40, second=discarded)
     script.model = fresh
 
     # registers back at reset values while tile 0 accumulates
@@ -517,7 +528,7 @@ def run_core_reset():
     script.play(ended_streams(random_streams(rng, 0, 90, idle=0.2), 0, rng), fresh)
     script.ready_percent(25)
     script.expect(script.take_tile())
-    script.emit(CORE_RESET, flags=FLAG_IN_READOUT, first=20, second=NO_SEGMENT, payload=300)
+    script.emit(CORE_RESET, flags=FLAG_IN_READOUT | FLAG_RING_AFTER, first=20, second=NO_SEGMENT, payload=300)
     script.model = fresh
     script.ready_percent(100)
     script.wait_sent()
@@ -567,8 +578,11 @@ def run_ring_reset():
         script.ring_write(REG_TILE_TAG, old)
         script.ring_read(REG_TILE_TAG)
 
-    # a write in flight across a core reset is never executed after it
-    for delay, hold in ((0, 30), (2, 2), (4, 30), (6, 30), (8, 3), (11, 30), (14, 30), (18, 2), (24, 30), (30, 30)):
+    # A write in flight across a core reset is never executed after it. The short resets sweep the release
+    # across the cycles in which the ring side has seen the ack and lowers req.
+    sweep = [(0, 30), (2, 2), (4, 30), (6, 30), (8, 3), (11, 30), (14, 30), (18, 2), (24, 30), (30, 30)]
+    sweep += [(delay, hold) for delay in range(6, 26, 2) for hold in (1, 3)]
+    for delay, hold in sweep:
         script.emit(CORE_RESET_RING_WRITE, first=delay, second=hold, payload=(REG_TILE_TAG << 32) | 2)
         script.model.reset()
         script.ring_read(REG_TILE_TAG)
@@ -630,7 +644,7 @@ def run_ring():
 
     # the tag keeps two bits
     script.ring_write(REG_TILE_TAG, 0xFFFFFFF2)
-    script.ring_read(REG_TILE_TAG, mask=0x3)
+    script.ring_read(REG_TILE_TAG)
     script.ring_write(REG_TILE_TAG, 1)
     script.ring_read(REG_TILE_TAG)
 
@@ -703,9 +717,9 @@ def run_tags():
     script.play(ended_streams(random_streams(rng, tag, 60, idle=0.2), tag, rng))
     script.wait_sent()
     script.wait_core(300)
-    script.status(READOUT, check_drained=False)
+    script.status(READOUT, drained=0xF)
     script.ring_write(REG_FORCE_CLOSE, tag)
-    script.status(READOUT, check_drained=False)
+    script.status(READOUT, drained=0xF)
     script.ready_percent(100)
     script.tile()
 
@@ -826,7 +840,291 @@ def run_hazards():
     script.play(ended_streams(streams, tag, rng))
     script.wait_sent()
     script.tile()
+
+    # Window merges on keys that differ in one bit, in both orders. Two ports share each bank, so hits wait in
+    # the window, and every sample gets two hits two beats apart on one port, the spacing at which the second
+    # nearly always merges. Each slot has a compare of its own, so the tiles give every kind of pair several
+    # merges in every slot.
+    for _ in range(6):
+        tag = script.model.tag
+        streams = [[] for _ in range(PORTS)]
+        for half in range(2):
+            for port in range(PORTS):
+                bank = 2 * half + port // 2
+                pixels = [pixel for pixel in range(PIXELS) if pixel % 2 == port % 2]
+                rng.shuffle(pixels)
+                for block in range(0, len(pixels), 2):
+                    first, second = random_compare_order(rng), random_compare_order(rng)
+                    one, other = sample_of(pixels[block], bank), sample_of(pixels[block + 1], bank)
+                    streams[port] += [(hit_word(first[0], one, tag), gap(rng, 0.3)),
+                                      (hit_word(second[0], other, tag), 0),
+                                      (hit_word(first[1], one, tag), 0),
+                                      (hit_word(second[1], other, tag), 0)]
+        script.play(ended_streams(streams, tag, rng))
+        script.wait_sent()
+        script.tile()
+
+    # Pairs one cycle apart on ports 0 and 1, the second hit lower, while ports 2 and 3 crowd bank 0 and fill
+    # the low window slots. The first hit of a pair leaves as the second reaches the window.
+    tag = script.model.tag
+    timeline = [[None] * 1200 for _ in range(PORTS)]
+    pixels = [iter(rng.sample(range(PIXELS), 500)) for _ in range(BANKS)]
+    for cycle in range(1200):
+        for port in (2, 3):
+            if rng.random() < 0.55:
+                timeline[port][cycle] = hit_word(random_key(rng), sample_of(rng.randrange(PIXELS), 0), tag)
+    for cycle in range(0, 1196, 3):
+        bank = rng.randint(1, 3)
+        sample = sample_of(next(pixels[bank]), bank)
+        keys = sorted((random_key(rng) for _ in range(2)), reverse=True)
+        ports = rng.choice([(0, 1), (1, 0), (0, 0), (1, 1)])
+        timeline[ports[0]][cycle] = hit_word(keys[0], sample, tag)
+        timeline[ports[1]][cycle + 1] = hit_word(keys[1], sample, tag)
+    script.play(ended_streams(timeline_streams(timeline), tag, rng))
+    script.wait_sent()
+    script.tile()
+
+    # Two ports crowd one bank while the other two flow freely, so the crowded lanes fill the window from one
+    # end and their heads sit in every slot. Each sample gets two hits a few beats apart, the second mostly
+    # lower, and the second often meets the first as its lane head is granted.
+    for crowded, free, bank, others in (((0, 2), (1, 3), 1, (2, 3)), ((1, 3), (0, 2), 2, (0, 3))):
+        tag = script.model.tag
+        pixels = iter(rng.sample(range(PIXELS), 820))
+        streams = [[] for _ in range(PORTS)]
+        for port in crowded:
+            stream = [None] * 360
+            for position in range(360):
+                if stream[position] is None:
+                    sample = sample_of(next(pixels), bank)
+                    keys = sorted((random_key(rng) for _ in range(2)), reverse=rng.random() < 0.75)
+                    stream[position] = hit_word(keys[0], sample, tag)
+                    later = position + rng.randint(1, 10)
+                    while later < 360 and stream[later] is not None:
+                        later += 1
+                    if later < 360:
+                        stream[later] = hit_word(keys[1], sample, tag)
+            streams[port] = [(word, 0) for word in stream]
+        for port in free:
+            streams[port] = [(hit_word(random_key(rng), sample_of(rng.randrange(PIXELS), others[step % 2]), tag), 0)
+                             for step in range(360)]
+        script.play(ended_streams(streams, tag, rng))
+        script.wait_sent()
+        script.tile()
+
+    # four hits a cycle still, after all the merges above
+    tag = script.model.tag
+    script.play(sustained_streams(rng, tag, 700))
+    script.throughput(100, 500, later=True)
+    script.wait_sent()
+    script.tile()
     script.counters()
+    script.finish()
+    return script
+
+
+class Schedule:
+    """Beats placed on exact cycles of their ports, for hits that must reach a bank a set number of cycles apart.
+
+    With no bank shared in a cycle and the window nearly empty every port stays ready, so the spacing at the
+    ports is the spacing at the bank.
+    """
+
+    def __init__(self):
+        self.slots = [dict() for _ in range(PORTS)]
+        self.bank_free = [0] * BANKS
+
+    def place(self, bank, events, quiet):
+        """events: (offset, port, word) for one bank; returns the cycle of offset 0."""
+        cycle = self.bank_free[bank]
+        while any(cycle + offset in self.slots[port] for offset, port, _ in events):
+            cycle += 1
+        for offset, port, word in events:
+            self.slots[port][cycle + offset] = word
+        self.bank_free[bank] = cycle + max(offset for offset, _, _ in events) + 1 + quiet
+        return cycle
+
+    def streams(self):
+        length = max((max(slots) + 1 for slots in self.slots if slots), default=0)
+        return timeline_streams([[slots.get(cycle) for cycle in range(length)] for slots in self.slots])
+
+
+def compare_pair(rng, bit, hard):
+    """(smaller, larger) keys that agree above bit and differ at it, with distances kept non-negative.
+
+    A hard pair has ones below the bit in the smaller key and zeros in the larger one, the worst case for a
+    compare tree. Otherwise the low bits are random.
+    """
+    prefix = rng.getrandbits(62 - bit) << (bit + 1)
+    if hard:
+        return prefix | ((1 << bit) - 1), prefix | (1 << bit)
+    return prefix | rng.getrandbits(bit), prefix | (1 << bit) | rng.getrandbits(bit)
+
+
+def compare_pairs(rng):
+    """A hard and a random pair for every bit below the sign."""
+    return [compare_pair(rng, bit, hard) for bit in range(63) for hard in (True, False)]
+
+
+def random_compare_order(rng):
+    """A pair of either kind for a random bit, in either order, as (first, second)."""
+    smaller, larger = compare_pair(rng, rng.randrange(63), rng.random() < 0.5)
+    return (smaller, larger) if rng.random() < 0.5 else (larger, smaller)
+
+
+def pixel_pool(rng, count):
+    return iter(rng.sample(range(PIXELS), count))
+
+
+def run_bank():
+    script = Script("bank", 12)
+    rng = script.rng
+    script.ready_percent(100)
+
+    # every sample written, so that later sparse tiles find stale words behind their empty valid bits
+    tag = script.model.tag
+    streams = [[(hit_word(random_key(rng) & ~1, sample_of(pixel, port), tag), 0) for pixel in range(PIXELS)]
+               for port in range(PORTS)]
+    script.play(ended_streams(streams, tag, rng, separate=False))
+    script.wait_sent()
+    script.tile()
+
+    # sparse tiles: even columns, then odd ones, then one pixel of every 32, with empty and all-ones keys among
+    # the hits and two ports that end without any
+    shapes = [lambda pixel: pixel % 2 == 0, lambda pixel: pixel % 2 == 1,
+              lambda pixel: pixel % 32 == (pixel // 32) % 32]
+    for number, shape in enumerate(shapes):
+        tag = script.model.tag
+        streams = [[] for _ in range(PORTS)]
+        for port in range(PORTS):
+            if number == 2 and port in (1, 2):
+                continue
+            pixels = [pixel for pixel in range(PIXELS) if shape(pixel)]
+            rng.shuffle(pixels)
+            for pixel in pixels:
+                roll = rng.random()
+                key = EMPTY if roll < 0.03 else 0 if roll < 0.05 else random_key(rng)
+                streams[port].append((hit_word(key, sample_of(pixel, port), tag), gap(rng, 0.2)))
+        script.play(ended_streams(streams, tag, rng))
+        script.wait_sent()
+        script.tile()
+
+    # A tile writes low keys, and the next tile starts on the same samples with higher keys, sent so that they
+    # wait at the closed ports and are taken in the first cycle after the clear reopens them.
+    tag = script.model.tag
+    first = [rng.randrange(PIXELS) for _ in range(PORTS)]
+    streams = [[(hit_word(key_of(0.5, port), sample_of(first[port], port), tag), 0)] +
+               [(hit_word(random_key(rng), sample_of(rng.randrange(PIXELS), port), tag), 0) for _ in range(40)]
+               for port in range(PORTS)]
+    script.play(ended_streams(streams, tag, rng, separate=False))
+    old = script.take_tile()
+    tag = script.model.tag
+    streams = [[(hit_word(key_of(900.0, port), sample_of(first[port], port), tag), 0),
+                (hit_word(EMPTY, sample_of((first[port] + 1) % PIXELS, port), tag), 0)] +
+               [(hit_word(random_key(rng), sample_of(rng.randrange(PIXELS), port), tag), 0) for _ in range(40)]
+               for port in range(PORTS)]
+    script.play(ended_streams(streams, tag, rng, separate=False))
+    script.check_tile(old)
+    script.tile()
+
+    # Three hits to one sample reach the bank at k, k + 1 and k + 2 + gap. The second waits in the queue and
+    # issues as the first is written, and for one of the gaps the third arrives in that very cycle. Every
+    # order of the three keys, from one port and from three, on every bank.
+    tag = script.model.tag
+    schedule = Schedule()
+    pools = [pixel_pool(rng, 300) for _ in range(BANKS)]
+    for spacing in range(8):
+        for order in ((0, 1, 2), (0, 2, 1), (1, 0, 2), (1, 2, 0), (2, 0, 1), (2, 1, 0), (0, 0, 1), (1, 0, 0)):
+            for spread in (False, True):
+                for bank in range(BANKS):
+                    sample = sample_of(next(pools[bank]), bank)
+                    base = random_key(rng) >> 2
+                    keys = [base + step * rng.randint(1, 1 << 20) for step in range(3)]
+                    ports = [bank, (bank + 1) % PORTS, (bank + 2) % PORTS] if spread else [bank] * 3
+                    events = [(offset, port, hit_word(keys[rank], sample, tag))
+                              for offset, port, rank in zip((0, 1, 2 + spacing), ports, order)]
+                    schedule.place(bank, events, 10)
+    script.play(ended_streams(schedule.streams(), tag, rng, separate=True))
+    script.wait_sent()
+    script.tile()
+
+    # the sequence that fills four queue entries, then queue merges and SRAM compares on keys that differ in
+    # one bit, in both orders
+    tag = script.model.tag
+    schedule = Schedule()
+    pools = [pixel_pool(rng, 1000) for _ in range(BANKS)]
+    fill = [0, 0, 1, 1, 2, 0, 2, 1, 3, 2, 0, 3]
+    for bank in range(BANKS):
+        for lowest in range(len(fill)):
+            samples = [sample_of(next(pools[bank]), bank) for _ in range(4)]
+            keys = [random_key(rng) | (1 << 62) for _ in fill]
+            keys[lowest] >>= 2
+            events = [(offset, bank, hit_word(key, samples[label], tag))
+                      for offset, (label, key) in enumerate(zip(fill, keys))]
+            schedule.place(bank, events, 10)
+    pairs = compare_pairs(rng)
+    for bank in range(BANKS):
+        for smaller, larger in pairs:
+            for second, third in ((smaller, larger), (larger, smaller)):
+                sample = sample_of(next(pools[bank]), bank)
+                events = [(0, bank, hit_word(EMPTY >> 1, sample, tag)), (1, bank, hit_word(second, sample, tag)),
+                          (2, bank, hit_word(third, sample, tag))]
+                schedule.place(bank, events, 4)
+        for smaller, larger in pairs[::2]:
+            for written, later in ((smaller, larger), (larger, smaller)):
+                sample = sample_of(next(pools[bank]), bank)
+                events = [(0, bank, hit_word(written, sample, tag)), (6, bank, hit_word(later, sample, tag))]
+                schedule.place(bank, events, 0)
+    script.play(ended_streams(schedule.streams(), tag, rng, separate=True))
+    script.wait_sent()
+    script.tile()
+    script.counters()
+
+    # Every port sends one hit a cycle to its own bank: a sample, one or two others, the first sample again,
+    # whose second hit waits in the queue, then more distinct samples. The queued hit issues ahead of the next
+    # fresh one, which stalls the bank for a cycle and fills the spare register of every buffer up the lane.
+    # Every key but the repeated ones decides its sample.
+    tag = script.model.tag
+    streams = [[] for _ in range(PORTS)]
+    for port in range(PORTS):
+        pixels = iter(rng.sample(range(PIXELS), 1000))
+        while len(streams[port]) < 900:
+            repeated = sample_of(next(pixels), port)
+            words = [hit_word(random_key(rng), sample_of(next(pixels), port), tag) for _ in range(rng.randint(4, 8))]
+            words[0] = hit_word(random_key(rng), repeated, tag)
+            words.insert(rng.randint(2, 3), hit_word(random_key(rng), repeated, tag))
+            streams[port] += [(word, 0) for word in words]
+    script.play(ended_streams(streams, tag, rng, separate=False))
+    script.wait_sent()
+    script.tile()
+
+    # The drain token right behind a queued hit: every port ends in the same cycle on a sample, one or two
+    # others and the first sample again, to its own bank. The last hit is the lowest and waits in the queue as
+    # the token arrives.
+    for between in (1, 2):
+        tag = script.model.tag
+        streams = random_streams(rng, tag, 30, idle=0.0)
+        for port in range(PORTS):
+            streams[port] = [((word & ~(3 << 64)) | (port << 64), idle) for word, idle in streams[port]]
+            pixels = rng.sample(range(PIXELS), 1 + between)
+            keys = sorted((random_key(rng) for _ in range(2)), reverse=True)
+            words = [hit_word(keys[0], sample_of(pixels[0], port), tag)]
+            words += [hit_word(random_key(rng), sample_of(pixel, port), tag) for pixel in pixels[1:]]
+            words += [hit_word(keys[1], sample_of(pixels[0], port), tag)]
+            streams[port] += [(word, 0 if step else 6) for step, word in enumerate(words)]
+        script.play(ended_streams(streams, tag, rng, separate=False))
+        script.wait_sent()
+        script.tile()
+
+    # sustained conflicts: all four ports on a few samples of one bank, then on two banks
+    for banks, size in (((1,), 5), ((2, 3), 8)):
+        tag = script.model.tag
+        pool = [sample_of(pixel, rng.choice(banks)) for pixel in rng.sample(range(PIXELS), size)]
+        streams = random_streams(rng, tag, 250, pool, idle=0.0)
+        script.play(ended_streams(streams, tag, rng))
+        script.wait_sent()
+        script.tile()
+    script.counters()
+    script.ring_read(REG_TILE_TAG)
     script.finish()
     return script
 
@@ -877,7 +1175,7 @@ def run_dense():
 
 
 RUNS = [run_workload, run_random, run_ties, run_backpressure, run_core_reset, run_ring_reset, run_ring, run_tags,
-        run_hazards, run_mixed, run_dense]
+        run_hazards, run_mixed, run_dense, run_bank]
 
 
 def main():

@@ -73,5 +73,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by place after global placement"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "zrop_conflict_queue"
+text = ["full ? ready : free_slot"]
+reason = "the sample of every waiting entry is in a different one of the four in-flight stages and at most one entry is ready, so the queue holds at most five of its eight entries and is never full"
+
+[[coverage.exclude]]
+module = "zrop_reset_sync"
+text = ["scan_mode ? rst_async_n : release_stage2"]
+reason = "scan_mode is held at 0 in function mode, and the scan shift simulation drives the bypass"
+
+[[coverage.exclude]]
+module = "zrop_ring_node"
+text = ["if (!ack_sync) begin"]
+reason = "the core drops ack within three core cycles of req falling, less than one ring cycle, so a new request never finds an old ack still high at these clock periods"
+
 [power]
 workload = "test=workload"

@@ -51,5 +51,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by place after global placement"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "zrop_conflict_queue"
+text = ["full ? ready : free_slot"]
+reason = "the sample of every waiting entry is in a different one of the four in-flight stages and at most one entry is ready, so the queue holds at most five of its eight entries and is never full"
+
 [power]
 workload = "test=workload"

@@ -11,6 +11,7 @@ module zrop_tb;
   localparam logic [7:0] WAIT_RING = 8'h13;
   localparam logic [7:0] READY_PERCENT = 8'h14;
   localparam logic [7:0] THROUGHPUT = 8'h15;
+  localparam logic [7:0] FAIRNESS = 8'h16;
   localparam logic [7:0] EXPECT_SAMPLE = 8'h20;
   localparam logic [7:0] CHECK_TILE = 8'h21;
   localparam logic [7:0] RING_READ = 8'h30;
@@ -25,15 +26,18 @@ module zrop_tb;
   localparam logic [7:0] FINISH = 8'hFF;
 
   // SIZES AND LIMITS
-  localparam int SCRIPT_WORDS = 32768;
-  localparam int PORT_WORDS = 8192;
+  localparam int SCRIPT_WORDS = 131072;
+  localparam int PORT_WORDS = 32768;
   localparam int TILE_BEATS = 1024;
   localparam int NO_SEGMENT = 16'hFFFF;
   localparam logic [3:0] NODE = 4'h9;
   localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
   localparam logic [31:0] ID_VALUE = 32'h5A52_0001;
-  localparam int OPEN_CYCLES = 12;             // core reset release to open ports
-  localparam int RING_BACK_CYCLES = 8;         // ring reset release to a working node
+  localparam int OPEN_EDGE = 8;                // first edge of a core release that transfers a beat
+  localparam int RING_BACK_EDGE = 4;           // first edge of a ring release that takes a beat
+  localparam int RING_PROBES = 10;
+  localparam int RESPONSE_CYCLES = 24;         // request taken to response, on an idle ring
   localparam int SENT_TIMEOUT = 20000;
   localparam int TILE_TIMEOUT = 30000;
   localparam int RING_TIMEOUT = 400;
@@ -138,6 +142,22 @@ module zrop_tb;
     wait (1'b0);
   endtask
 
+  // RANDOM NUMBERS
+  // The bench draws from a generator of its own, so a run repeats exactly for its +seed.
+  int unsigned random_state = 32'h2545_F491;
+  int jitter_percent = 0;
+
+  function automatic int unsigned draw();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int draw_below(int limit);
+    return int'(draw() % limit);
+  endfunction
+
   // SCRIPT
   logic [127:0] script_words [SCRIPT_WORDS];
   logic [127:0] commands [SCRIPT_WORDS];
@@ -191,6 +211,7 @@ module zrop_tb;
   bit core_judged = 1'b0;                      // the power-up reset has acted
   bit awaiting_open = 1'b0;
   int open_edges = 0;
+  realtime open_time = 0.0;                    // edge 7 of the last core release
   int flush_segment = NO_SEGMENT;
   int released = 0;
   int segments_done [4] = '{default: 0};
@@ -204,6 +225,7 @@ module zrop_tb;
   bit [3:0] closed = 4'b0;
   bit force_pending = 1'b0;
   longint transfers = 0;
+  longint port_transfers [4] = '{default: 0};
   int ready_percent = 100;
 
   // READOUT STATE
@@ -244,6 +266,8 @@ module zrop_tb;
           logic [127:0] word = port_words[p][pointer[p]];
           if (!gap_loaded[p]) begin
             gap_left[p] = first_of(word);
+            if (jitter_percent > 0 && draw_below(100) < jitter_percent)
+              gap_left[p] += 1 + draw_below(3);
             gap_loaded[p] = 1'b1;
           end
           if (gap_left[p] == 0) begin
@@ -285,19 +309,26 @@ module zrop_tb;
         fail($sformatf("readout_valid high during core reset (cycle %0d)", core_cycle));
     end
 
-    // ports open together after a core reset
+    // Edge 1 is the first at which the pin is sampled high. The ports stay closed through edge 7 and all
+    // four are open at edge 8.
     if (rst_core_n && held) begin
       awaiting_open = 1'b1;
       open_edges = 0;
     end
     if (rst_core_n && awaiting_open) begin
       open_edges++;
-      if (ready_now != 4'b0) begin
+      if (open_edges < OPEN_EDGE) begin
+        if (ready_now != 4'b0)
+          fail($sformatf("hit ready %b at edge %0d of the core release, before edge %0d", ready_now, open_edges,
+                         OPEN_EDGE));
+        if (out_valid)
+          fail($sformatf("readout_valid high at edge %0d of the core release", open_edges));
+        if (open_edges == OPEN_EDGE - 1)
+          open_time = $realtime;
+      end else begin
         if (ready_now != 4'hF)
-          fail($sformatf("hit ready %b: the ports did not open together after the core reset", ready_now));
-        awaiting_open = 1'b0;
-      end else if (open_edges > OPEN_CYCLES) begin
-        fail($sformatf("hit ports still closed %0d cycles after rst_core_n rose", OPEN_CYCLES));
+          fail($sformatf("hit ready %b at edge %0d of the core release, expected all four open", ready_now,
+                         open_edges));
         awaiting_open = 1'b0;
       end
     end
@@ -308,6 +339,7 @@ module zrop_tb;
         fail($sformatf("hit%0d_ready high after the port ended, before the readout finished", p));
       if (valid_state[p] && ready_now[p]) begin
         transfers++;
+        port_transfers[p]++;
         last_tag[p] = data_state[p][77:76];
         if (ends_state[p] && !effect && !held)
           closed[p] = 1'b1;
@@ -361,7 +393,7 @@ module zrop_tb;
       hit_valid[p] = valid_state[p];
       hit_data[p] = valid_state[p] ? data_state[p] : {2'b00, last_tag[p], 12'h000, 64'h0};
     end
-    readout_ready = $urandom_range(99) < ready_percent;
+    readout_ready = draw_below(100) < ready_percent;
   end
 
   // Every output comes from a register, so none may move between clock edges.
@@ -408,7 +440,6 @@ module zrop_tb;
   request_t outstanding [$];
   response_t responses [$];
   bit emerged [int];
-  int ring_back = 0;                           // first ring edge after release that takes a beat
 
   function automatic logic [46:0] ring_beat(bit response, bit write, bit error, logic [3:0] node,
                                             logic [7:0] address, logic [31:0] data);
@@ -557,6 +588,9 @@ module zrop_tb;
     ring_send(write, address, data, taken);
     ring_idle();
     wait_response(write, address, beat, cycle);
+    if (cycle - taken > RESPONSE_CYCLES)
+      fail($sformatf("request taken at ring cycle %0d on an idle ring answered at %0d, later than %0d cycles",
+                     taken, cycle, RESPONSE_CYCLES));
   endtask
 
   // HIT AND READOUT STEPS
@@ -610,7 +644,8 @@ module zrop_tb;
       expected[i] = '1;
   endtask
 
-  task automatic throughput(int warmup, int window);
+  // A later measurement, after traffic that filled the window, prints a note instead of the figure.
+  task automatic throughput(int warmup, int window, bit later);
     longint start;
     longint accepted;
     int limit = core_cycle + SENT_TIMEOUT;
@@ -623,17 +658,88 @@ module zrop_tb;
     start = transfers;
     repeat (window) @(core_step);
     accepted = (transfers - start) * 1000 / window;
-    $display("FIGURE hits_per_kcycle %0d", accepted);
+    if (later)
+      $display("NOTE %0d hits a thousand cycles in a later window", accepted);
+    else
+      $display("FIGURE hits_per_kcycle %0d", accepted);
     if (accepted < 4000)
       fail($sformatf("%0d hits in %0d steady cycles, the interface promises four a cycle", accepted, window));
   endtask
 
+  // Ports that share one bank each take at least half of an even share of its hits.
+  task automatic fairness(int warmup, int window, logic [3:0] ports);
+    longint start [4];
+    longint total = 0;
+    int count = 0;
+    int limit = core_cycle + SENT_TIMEOUT;
+    while (transfers == 0) begin
+      if (core_cycle > limit)
+        fatal("no hit accepted for the fairness window");
+      @(core_step);
+    end
+    repeat (warmup) @(core_step);
+    start = port_transfers;
+    repeat (window) @(core_step);
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        total += port_transfers[p] - start[p];
+        count++;
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      if (ports[p] && (port_transfers[p] - start[p]) * 2 * count < total)
+        fail($sformatf("port %0d took %0d of the %0d hits that ports %b sent to one bank in %0d cycles", p,
+                       port_transfers[p] - start[p], total, ports, window));
+    $display("NOTE ports %b shared one bank: %0d, %0d, %0d and %0d hits in %0d cycles", ports,
+             port_transfers[0] - start[0], port_transfers[1] - start[1], port_transfers[2] - start[2],
+             port_transfers[3] - start[3], window);
+  endtask
+
   // RESET STEPS
-  task automatic core_reset(bit in_readout, bit ring_during, int hold, int discard, int beats);
+  // Waits for edge 7 of the core release that was just made.
+  task automatic wait_open(realtime release_time);
+    int limit = core_cycle + 4 * OPEN_EDGE;
+    while (open_time <= release_time) begin
+      if (core_cycle > limit)
+        fatal("the bench saw no edge 7 after the core release");
+      @(core_step);
+    end
+  endtask
+
+  // The node refuses requests until 3 ring cycles after the ports open. Ring edge 1 here is the first after
+  // the ports open, so a request at edge 2 is refused at once and one at edge 4 is executed.
+  task automatic ring_after_release();
+    logic [46:0] beat;
+    int refused;
+    int taken;
+    int cycle;
+    do
+      @(ring_step);
+    while ($realtime <= open_time);
+    #(ring_period * 0.2);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_beat(1'b0, 1'b0, 1'b0, NODE, REG_ID, 32'b0);
+    refused = ring_cycle + 1;
+    outstanding.push_back('{write: 1'b0, address: REG_ID, taken: refused});
+    ring_idle();
+    ring_send(1'b0, REG_ID, 32'b0, taken);
+    ring_idle();
+    if (taken != refused + 2)
+      fatal("ring request after the core release placed in the wrong cycle");
+    wait_response(1'b0, REG_ID, beat, cycle);
+    check_response(beat, 1'b0, REG_ID, 1'b1, 32'b0, '1, "read of ID one ring cycle after the ports opened");
+    if (cycle != refused + 1)
+      fail($sformatf("request one ring cycle after the ports opened answered at ring cycle %0d, not at once", cycle));
+    wait_response(1'b0, REG_ID, beat, cycle);
+    check_response(beat, 1'b0, REG_ID, 1'b0, ID_VALUE, '1, "read of ID three ring cycles after the ports opened");
+  endtask
+
+  task automatic core_reset(bit in_readout, bit ring_during, bit ring_after, int hold, int discard, int beats);
     logic [46:0] beat;
     int taken;
     int cycle;
     int start;
+    realtime release_time;
     if (in_readout) begin
       int limit = core_cycle + TILE_TIMEOUT;
       int unused;
@@ -665,16 +771,21 @@ module zrop_tb;
       @(core_step);
     #(core_period * 0.5);
     rst_core_n = 1'b1;
+    release_time = $realtime;
     foreach (expected[i])
       expected[i] = '1;
     tiles_checked = tiles_read;
-    repeat (OPEN_CYCLES + 2) @(core_step);
+    wait_open(release_time);
+    if (ring_after)
+      ring_after_release();
+    repeat (4) @(core_step);
   endtask
 
   task automatic core_reset_ring_write(int delay, int hold, logic [7:0] address, logic [31:0] data);
     logic [46:0] beat;
     int taken;
     int cycle;
+    realtime release_time;
     ring_send(1'b1, address, data, taken);
     ring_idle();
     repeat (delay) @(core_step);
@@ -683,6 +794,7 @@ module zrop_tb;
     repeat (hold) @(core_step);
     #(core_period * 0.5);
     rst_core_n = 1'b1;
+    release_time = $realtime;
     wait_response(1'b1, address, beat, cycle);
     if (beat[44])
       check_response(beat, 1'b1, address, 1'b1, 32'b0, '1, "write in flight across a core reset");
@@ -691,7 +803,7 @@ module zrop_tb;
     foreach (expected[i])
       expected[i] = '1;
     tiles_checked = tiles_read;
-    repeat (OPEN_CYCLES + 2) @(core_step);
+    wait_open(release_time);
     repeat (20) @(ring_step);
   endtask
 
@@ -716,11 +828,12 @@ module zrop_tb;
     rst_ring_n = 1'b1;
     release_cycle = ring_cycle;
 
+    // Edge 1 is the first at which the pin is sampled high. A passing beat at every edge shows that those of
+    // edges 1 to 3 are dropped and every later one leaves a cycle after it arrived.
     if (measure) begin
-      // A passing beat in each of the first cycles finds the first edge at which the node works again.
       emerged.delete();
-      for (int k = 1; k <= RING_BACK_CYCLES + 4; k++) begin
-        logic [46:0] probe = ring_beat(1'b1, k[0], 1'b0, NODE ^ 4'h5, 8'(k), $urandom);
+      for (int k = 1; k <= RING_PROBES; k++) begin
+        logic [46:0] probe = ring_beat(1'b1, k[0], 1'b0, NODE ^ 4'h5, 8'(k), draw());
         if (k == 1) begin
           ring_in_valid = 1'b1;
           ring_in_data = probe;
@@ -731,34 +844,23 @@ module zrop_tb;
       end
       ring_idle();
       repeat (3) @(ring_step);
-      first = 0;
-      for (int k = RING_BACK_CYCLES + 4; k >= 1; k--)
-        if (emerged.exists(k))
-          first = k;
-      if (first == 0 || first > RING_BACK_CYCLES)
-        fail($sformatf("ring node passes no beat within %0d ring cycles of its reset (first at %0d)",
-                       RING_BACK_CYCLES, first));
-      for (int k = first; k <= RING_BACK_CYCLES + 4; k++)
-        if (first > 0 && !emerged.exists(k))
-          fail($sformatf("ring node dropped the passing beat of cycle %0d after its reset", k));
-      ring_back = first;
-      $display("NOTE ring node takes beats again at ring edge %0d after its reset", first);
+      for (int k = 1; k <= RING_PROBES; k++) begin
+        if (k < RING_BACK_EDGE && emerged.exists(k))
+          fail($sformatf("ring node passed the beat of edge %0d after its reset, before edge %0d", k,
+                         RING_BACK_EDGE));
+        if (k >= RING_BACK_EDGE && !emerged.exists(k))
+          fail($sformatf("ring node dropped the passing beat of edge %0d after its reset", k));
+      end
       return;
     end
 
-    // a request in the first cycle that the node works again
-    if (ring_back == 0)
-      fatal("ring reset with a request before the node's return was measured");
-    if (ring_back == 1) begin
-      beat = ring_beat(1'b0, 1'b0, 1'b0, NODE, check, 32'b0);
-      ring_in_valid = 1'b1;
-      ring_in_data = beat;
-      outstanding.push_back('{write: 1'b0, address: check, taken: ring_cycle + 1});
-    end else begin
-      repeat (ring_back - 2) @(ring_step);
-      ring_send(1'b0, check, 32'b0, taken);
-    end
-    if (ring_cycle + 1 != release_cycle + ring_back)
+    // A request for this node at edge 3 is dropped without an answer, and the one at edge 4 is answered.
+    repeat (2) @(ring_step);
+    #(ring_period * 0.2);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_beat(1'b0, 1'b0, 1'b0, NODE, REG_STATUS, 32'b0);
+    ring_send(1'b0, check, 32'b0, taken);
+    if (taken != release_cycle + RING_BACK_EDGE)
       fatal("ring reset request placed in the wrong cycle");
     ring_idle();
     wait_response(1'b0, check, beat, cycle);
@@ -773,19 +875,19 @@ module zrop_tb;
   // RING STEPS
   function automatic logic [46:0] passing_beat();
     logic [3:0] node;
-    int kind = $urandom_range(2);
-    node = 4'($urandom_range(15));
+    int kind = draw_below(3);
+    node = 4'(draw_below(16));
     if (kind == 0 && node == NODE)
       node = NODE ^ 4'h3;
     if (kind == 1)
       node = NODE;
-    return ring_beat(kind != 0, 1'($urandom), 1'($urandom), node, 8'($urandom), $urandom);
+    return ring_beat(kind != 0, 1'(draw()), 1'(draw()), node, 8'(draw()), draw());
   endfunction
 
   task automatic ring_pass(int count, int idle);
     int taken;
     for (int i = 0; i < count; i++) begin
-      if ($urandom_range(99) < idle)
+      if (draw_below(100) < idle)
         ring_idle();
       else
         ring_drive(1'b1, passing_beat(), 1'b0, 0, taken);
@@ -848,7 +950,9 @@ module zrop_tb;
       READY_PERCENT:
         ready_percent = first_of(word);
       THROUGHPUT:
-        throughput(first_of(word), second_of(word));
+        throughput(first_of(word), second_of(word), flags[0]);
+      FAIRNESS:
+        fairness(first_of(word), second_of(word), payload[3:0]);
       EXPECT_SAMPLE:
         expected[first_of(word) % 4096] = payload[63:0];
       CHECK_TILE:
@@ -881,7 +985,7 @@ module zrop_tb;
       RING_SECOND:
         ring_second(address, payload[31:0], 8'(first_of(word)), second_of(word) != 0);
       CORE_RESET:
-        core_reset(flags[0], flags[1], first_of(word), second_of(word), int'(payload[31:0]));
+        core_reset(flags[0], flags[1], flags[2], first_of(word), second_of(word), int'(payload[31:0]));
       RING_RESET:
         ring_reset(flags[0], flags[1], first_of(word), int'(payload[71:64]), payload[39:32], payload[31:0],
                    payload[47:40], 32'(payload[63:48]), 32'(second_of(word)));
@@ -926,10 +1030,13 @@ module zrop_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", folder));
     void'($value$plusargs("period_ns=%f", core_period));
+    if ($value$plusargs("seed=%d", random_state))
+      random_state = random_state * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    void'($value$plusargs("jitter=%d", jitter_percent));
     load_script($sformatf("%s/%s.hex", folder, test_name));
     configured = 1'b1;
-    $display("NOTE run %s: %0d commands, clk_core %0.3f ns, clk_ring %0.3f ns", test_name, command_count,
-             core_period, ring_period);
+    $display("NOTE run %s: %0d commands, clk_core %0.3f ns, clk_ring %0.3f ns, jitter %0d%%", test_name,
+             command_count, core_period, ring_period, jitter_percent);
 
     // power-up reset of both domains
     repeat (16) @(core_step);
@@ -938,7 +1045,8 @@ module zrop_tb;
     repeat (4) @(ring_step);
     #(ring_period * 0.5);
     rst_ring_n = 1'b1;
-    repeat (OPEN_CYCLES + 2) @(core_step);
+    wait_open(0.0);
+    repeat (4) @(core_step);
     repeat (20) @(ring_step);
 
     for (int i = 0; i < command_count - 1; i++)
