@@ -1,0 +1,47 @@
+# Hits enter on the west edge beside the ingress. The readout leaves on the south edge,
+# each 64-bit slice below the part of the readout buffer that serves it: bank 0's in the
+# hub, the other three in front of their banks. The ring, clocks, resets, scan and the
+# readout handshake are on the south edge below the hub.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc span {inst axis} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  if {$axis eq "x"} {
+    return [format "%.3f-%.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+  return [format "%.3f-%.3f" [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+set banks {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    zrop_bank { dict set banks [$inst getName] $inst }
+    zrop_ingress { set ingress $inst }
+  }
+}
+set banks [lmap name [lsort -dictionary [dict keys $banks]] {dict get $banks $name}]
+set hub [format "0-%.3f" [expr {double([[[lindex $banks 1] getBBox] xMin]) / $dbu}]]
+
+set hit_ports {}
+set hub_ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^hit[0-3]_} $name]} {
+    lappend hit_ports $name
+  } elseif {![string match {readout_data\[*} $name] && $name ni {VDD VSS}} {
+    lappend hub_ports $name
+  }
+}
+set_io_pin_constraint -region left:[span $ingress y] -pin_names $hit_ports
+set_io_pin_constraint -region bottom:$hub -pin_names $hub_ports
+
+for {set slice 0} {$slice < 4} {incr slice} {
+  set names {}
+  for {set bit [expr {64 * $slice}]} {$bit < 64 * $slice + 64} {incr bit} {
+    lappend names "readout_data\[$bit\]"
+  }
+  set region [expr {$slice == 0 ? $hub : [span [lindex $banks $slice] x]}]
+  set_io_pin_constraint -region bottom:$region -pin_names $names
+}

@@ -1,0 +1,11 @@
+# FLOORPLAN
+export FLOW_UTILIZATION = 0.54
+export FLOW_GROWTH = 0.15
+
+# PLACEMENT
+# A partition routes on M2 to M6, under the top's M7 signals and M8/M9 supply.
+export MAX_ROUTING_LAYER = M6
+export FLOW_PLACE_DENSITY = 0.60
+
+# SCAN
+export FLOW_SCAN_CHAINS = clk_core:2
