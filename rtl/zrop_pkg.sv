@@ -2,7 +2,7 @@
 package zrop_pkg;
 
   // SIZING
-  parameter int COALESCE_ENTRIES = 16;   // coalescer window, 8 to 32
+  parameter int COALESCE_ENTRIES = 14;   // coalescer window, 8 to 32
   parameter int PORTS = 4;
   parameter int BANKS = 4;
   parameter int KEY_BITS = 64;
