@@ -81,9 +81,9 @@ set_output_delay {*}$ring_outside -max 590 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets are asserted asynchronously. Each is bounded to one core period from the pin into its
-# synchronizer and on through the clear, and hold is dropped because the synchronizer takes the
-# release.
+# Each reset pin reaches only the asynchronous clear of its synchronizer, whose output is registered once
+# more before any logic or port gate takes it. The pin is bounded to one core period into the
+# synchronizer, and hold is dropped because the synchronizer takes the release.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -39,8 +39,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # HIT PORTS
+# The valid passes the top's reset gate as well, an AND2 of about 30 ps with the derate.
 set hit_inputs [get_ports {hit_valid[*] hit_data[*]}]
-set_input_delay {*}$outside -max 510 $hit_inputs
+set_input_delay {*}$outside -max 510 [get_ports {hit_data[*]}]
+set_input_delay {*}$outside -max 540 [get_ports {hit_valid[*]}]
 set_input_delay {*}$outside -min 0 $hit_inputs
 set_output_delay {*}$outside -max 540 [get_ports {hit_ready[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {hit_ready[*]}]

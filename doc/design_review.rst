@@ -6,7 +6,9 @@ below comes with a case that was worked by hand and fails on the plan as it then
 corrected plan added the R2 rows. Every fix is now part of the specification.
 
 Status of the covering test or run is one of planned (not yet written), written (exists, not yet run), run (ran,
-result still open) or passing. An assertion counts as written until a run with assertions enabled has passed.
+result still open) or passing. An assertion counts as written until a run with assertions enabled has passed. The
+statuses below come from ``make sim`` (the twelve bench runs, with the RTL assertions enabled), ``make model`` and
+the four-state reset simulation, all run on 22 December 2026 on the RTL as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ result still open) or passing. An assertion counts as written until a run with a
        where the gate takes the reset from.
      - Bench runs with a core reset and a ring reset in mid-traffic, valid held high, checking that nothing is
        taken during the reset and that an access in the first cycle after it is taken and written (passing). The
-       four-state reset simulation (written).
+       four-state reset simulation (passing).
    * - DR-2
      - The ring crossing fails across a reset of one side. A core reset just after the core executes write W
        clears ack before the ring has seen it, and the core leaves reset with req still high and executes W a
@@ -72,15 +74,16 @@ result still open) or passing. An assertion counts as written until a run with a
      - Slots are fixed. E1 registers the matched slot and also compares against the hits held between E1 and E2.
        E2 merges only into a slot that is still valid, still holds the same sample and cannot be granted in that
        cycle, and allocates otherwise. R2-2 corrects the claim that a sample then has a single entry.
-     - Assertions that a merge has at most one target slot and that no slot has two writers (written). Bench
-       cases of same-sample hits one and two cycles apart while the bank's arbiter grants another lane
-       (passing).
+     - Assertions in the coalescer that a merge has at most one target slot and keeps its sample, and that no slot
+       has two writers (passing). ``hazards`` run: same-sample hits one and two cycles apart while another lane
+       keeps the bank busy (passing).
    * - DR-7
      - A 12 um south street cannot carry the east-west traffic. About 465 wires run to banks 1 to 3 against about
        385 usable tracks on M4 and M6, and the stations and the readout buffer sit in the same street.
      - high
      - The readout buffer is split into four 64-bit slices, each in front of its bank with its ``readout_data``
-       bits pinned below it. The south street is 20 um and the outline 240 x 312 um.
+       bits pinned below it. The south street is 20 um. The outline, then 240 x 312 um, is now about 296 x 312
+       um for the larger ingress.
      - First global route of the top, with its congestion map, recorded among the runs. Planned.
    * - DR-8
      - The skew budget left no room for OCV. It was 40 + 15 + 40 ps nominal, and 10% OCV on about 420 ps of
@@ -100,37 +103,40 @@ result still open) or passing. An assertion counts as written until a run with a
      - The partitions leave the core reset after the hit ports have opened, so the first hit is lost. After a
        short reset, station S1 can also take an old hit that reaches its bank after the bank has been reset.
      - high
-     - The top's core logic and port gates stay in reset until every partition has left reset, and that edge is
-       the end of the reset.
-     - Bench core-reset run with an access in the first ready cycle. Passing.
+     - Fixed. The top's core logic and port gates are held in reset until every partition has left it. The ports
+       open after edge 7 of the release and take their first beat at edge 8.
+     - ``core_reset`` run: the ports stay closed through edge 7, all four are open at edge 8, and a hit taken in
+       the first open cycle is read out. Passing.
    * - R2-2
      - A sample can hold two coalescer entries. Slot k is granted between two hits to the same sample one cycle
        apart while the bank stalls, so the second hit allocates. A one-hot select into an AND-OR key mux then
        ORs the two keys. With keys 5 and 10 in the window and a hit of 12, the mux gives 15, the merge writes 12
        over both entries and 5 is lost.
      - high
-     - A sample may hold several entries. E1 selects exactly one matching slot by fixed priority (the lowest
+     - Fixed. A sample may hold several entries. E1 selects one matching slot by fixed priority (the lowest
        numbered), so a merge never combines the keys of two entries.
-     - Assertion that a merge has at most one target slot (written). Directed bench case with keys 5, 10 and 12
-       to one sample while the bank is kept busy (passing).
+     - Coalescer assertion ``merge_one_slot`` (passing). ``hazards`` run: keys 5, 10 and 12 to one sample on
+       three ports while a fourth keeps the bank busy (passing).
    * - R2-3
      - A force-close write that arrives late closes the next tile.
      - high
-     - The write carries the tag of the tile to close. It is ignored unless that tag is current and the tile is
-       still open for hits, with some port not yet ended.
-     - Bench case with a force-close written after the tile has closed. Passing.
+     - Fixed. The ``FORCE_CLOSE`` write carries the tag of the tile to close. It is ignored unless that tag is
+       current and the tile is still open for hits, with some port not yet ended.
+     - ``tags`` run: force-close writes with a wrong tag, for the previous tile and after every port has ended,
+       each checked in ``STATUS``. Passing.
    * - R2-4
      - A core reset drops ``readout_valid`` asynchronously, inside the consumer's setup window. ``ring_out_valid``
        has the same fault on a ring reset.
      - high
-     - Each reset synchronizer is followed by one flop, and the domain's logic and port gates take the reset from
-       that flop. Assertion therefore follows the clock, and the reset takes effect at the first rising edge after
-       the pin falls.
-     - Four-state reset simulation (written) and the bench's reset runs (passing).
+     - Fixed. Each reset synchronizer is followed by one flop, and the domain's logic and port gates take the
+       reset from that flop, so assertion follows the clock.
+     - No test fails on this fault yet. The bench checks that outputs move only at clock edges, but skips the
+       cycle in which the reset pin falls. Planned.
    * - R2-5
      - The top's IR-drop check draws no current for the partitions. Each level can pass its share while the
        total drop exceeds 3% a rail.
      - high
-     - The top's sign-off configuration gives each partition instance its full power at SS, including 24 mW of
-       SRAM in each bank, spread over the instance's M6 supply pins.
-     - The top's ``ir`` check. Not yet run.
+     - Sign-off's IR check of the top takes each hardened partition's power from that partition's own sign-off
+       run by default (its ``[power] macro_mw``, where the bank includes 8 x 3 mW of SRAM), so the top's grid
+       carries the partitions' current.
+     - The top's ``ir`` check. Not yet run, so the case stays open until the top's IR figure exists.

@@ -62,7 +62,8 @@ The hit inputs of the ingress take the top's 470 ps and the top-level path in fr
 input buffer at the top pin (34 ps for BUFx2) and a few micrometres of wire, about 40 ps with the
 derate. The hit ready outputs are gated at the top with the synchronized core reset, so behind the
 ingress pin come an AND2x2 (27 ps), the output buffer into the 5 fF load (40 ps) and the wire,
-about 70 ps with the derate.
+about 70 ps with the derate. ``hitN_valid`` passes the same kind of gate on its way in, so its
+top-level path is about 30 ps longer than the data's and it takes 540 ps against the data's 510.
 
 Shift mode
 ----------
@@ -120,9 +121,13 @@ The minimum delay of every port is 0 ps in both modes. Maximum delays in functio
      - Direction
      - Delay (ps)
    * - Hit ports
-     - ``hit_valid``, ``hit_data``
+     - ``hit_data``
      - in
      - 510
+   * - Hit ports
+     - ``hit_valid``
+     - in
+     - 540
    * - Hit ports
      - ``hit_ready``
      - out

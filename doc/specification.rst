@@ -58,7 +58,7 @@ top holds the hub, the stations and the readout slices between the partitions.
    * - ingress partition
      - ``zrop_ingress``
      - ``u_ingress``
-     - 20,000 at 16 window entries
+     - 20,000
      - none
      - 52%
    * - bank partition
@@ -68,9 +68,11 @@ top holds the hub, the stations and the readout slices between the partitions.
      - 8 x ``fakeregfile_128x64``
      - 54%
 
-The whole block is about 106,000 cells and 32 SRAMs as placed. Each level has its own sign-off configuration,
-which includes that level's locked limits. The window size is the parameter ``COALESCE_ENTRIES`` in ``zrop_pkg``.
-It is 16 until the first synthesis has counted cells, and may then be set anywhere from 8 to 32.
+The whole block was estimated at about 106,000 cells and 32 SRAMs as placed. The trial synthesis gave 13,467
+cells for the bank, its 8 SRAMs included, 19,957 for the top and 33,048 for the ingress at 14 window entries,
+106,873 in all. Each level has its own sign-off configuration, which includes that level's locked limits. The
+window size is the parameter ``COALESCE_ENTRIES`` in ``zrop_pkg``. It is 14, the setting from 8 to 32 whose
+synthesis comes nearest the planned total (Cell count at synthesis, in the run records).
 
 Utilization is the area of standard cells (without fill, decap and taps) plus macros, over the core area, taken
 on the final routed database. Our floorplan check holds each partition within 2 points of its target.
@@ -174,9 +176,9 @@ partitions.
    * - 8
      - first edge at which a hit can be taken
 
-The release therefore takes 7 edges, within the 12 that the interface note allows. The ring domain has the
-synchronizer and the reset flop only, so ``ring_out_valid`` and the node are released at the third ring edge,
-within the 8 allowed.
+The ports therefore open after edge 7 of the release, as the interface note specifies. The ring domain has the
+synchronizer and the reset flop only, so ``ring_out_valid`` and the node are released at the third ring edge and
+take beats from the fourth.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -228,11 +230,11 @@ that edge.
      - ``zrop_skid``
      - ingress
    * - E1
-     - hit, with the window slot and the E1 hit that match its sample
+     - hit, with one window slot and one E1 hit that match its sample
      - ``zrop_coalescer``
      - ingress
    * - E2
-     - window entry, merged by min or newly allocated
+     - hit allocated a window slot, or its merge into a matching slot registered
      - ``zrop_coalescer``
      - ingress
    * - E3
@@ -301,36 +303,75 @@ it allocated, and its oldest entry is its head, offered to the crossbar. An entr
 which its head is granted. Merging therefore happens only while hits wait, and in a stall-free stream the window
 is nearly empty.
 
-E1 compares each lane's incoming hit against every valid slot and against the hits held in E1, which are not yet
-in the window. It registers at most one matching slot and at most one matching E1 hit, each chosen by fixed
-priority (the lowest numbered).
+E1 compares each lane's incoming hit against every valid slot and against the hits now held in E1, which are not
+yet in the window. It registers one matching slot, the lowest numbered, and one matching E1 hit, the one on the
+lowest-numbered lane. For that E1 hit it also registers both slots in which the hit can end up, the slot it would
+merge into and the free slot it would take, so E2 has only a two-way choice to make.
 
-At E2 the hits in E1 enter the window together, once at least four slots are free. Each entering hit is given a
-free slot whether it merges or not, which keeps the wide write enables off the merge decision. A hit merges into
-the slot written at the last edge by the E1 hit it matched, or else into the window slot it matched, provided
-that slot
+The hits in E1 enter the window together at E2, once at least four slots are free. Each entering hit is written
+into a free slot of its own whether it merges or not, which keeps the wide write enables off the merge decision,
+and the slot becomes valid only if the hit allocates. The hit's target is the slot in which its matched E1 hit
+ended up, if that hit entered at the last edge, and otherwise the window slot it matched. The hit merges into the
+target if the target
 
-- is still valid and still holds the same sample,
-- is not a lane head that its bank's output register could take in that cycle, and
-- is not the target of a lower-numbered lane in the same cycle.
+- is still valid,
+- is not a lane head that its bank's output register could take in this cycle, and
+- is not also the target of a lower-numbered lane.
 
 In every other case the hit allocates its slot and joins the tail of its lane's age order. Allocating instead of
-merging is always safe, because min does not depend on order, and the bank applies both keys.
-
-A merge is decided at E2 and resolved one edge later. The 64-bit key compare runs in the next cycle, to keep it
-off the arbiter path, and the smaller key is written at the following edge. In that cycle the slot is held back
-from the crossbar if it is a lane head, so it cannot leave under the compare, and only one merge in a cycle can
-name a slot. The hit's own slot is handed back one cycle after the merge.
-
-A sample may hold several entries. For example, slot k can be granted between two hits to the same sample one
-cycle apart while the bank stalls, so the second hit allocates. Two hits to one sample in the same cycle on
-different lanes also allocate two entries. Because E1 picks exactly one slot, a merge never combines the keys of
-two entries. A one-hot select into an AND-OR mux would OR them instead. With keys 5 and 10 in the window and a
-hit of 12, it would write 12 over both and lose 5. Assertions check that a merge has at most one target and that
-no slot has two writers in a cycle.
+merging is always safe, because min does not depend on order, and the bank applies both keys. A target that is
+still valid still holds the same sample. Slots are allocated only at an edge at which every E1 hit enters, so no
+slot is refilled between a hit's compare and its merge.
 
 When the window cannot take the four E1 hits, E1 holds, the skid buffers fill and the port readies fall. Nothing
 is dropped.
+
+Merge timing
+~~~~~~~~~~~~
+
+The 64-bit key compare is kept off the arbiter path and off the write enables. A merged key therefore reaches its
+slot two edges after E2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Merge into slot k
+   * - E2
+     - hit's key and slot k registered as pending. The hit's own slot stays invalid.
+   * - E2 + 1
+     - compare of the key with slot k's key registered. The free count gets the hit's own slot back.
+   * - E2 + 2
+     - the smaller key written into slot k
+
+The compare beside slot k takes the key that is being written into k in the same cycle, so merges into one slot can
+follow each other every cycle. A lane head whose slot an entering hit names, or whose slot has a merge pending, is
+held back from the crossbar for the next cycle. Slot k therefore cannot leave between the merge decision and the
+write, and is granted at E2 + 3 at the earliest. A held head whose bank can take a beat refuses new merges, so it
+leaves at most two cycles late even while hits to its sample keep arriving. This delay occurs only under contention
+and does not touch the 13-edge rule.
+
+Hazards
+~~~~~~~
+
+A sample may hold several entries. Slot k can be granted between two hits to the same sample one cycle apart while
+the bank stalls, so the second hit allocates. Two hits to one sample in the same cycle on different lanes also
+allocate two entries. Because E1 picks exactly one slot, a merge never combines the keys of two entries. A one-hot
+select into an AND-OR mux would OR them instead. With keys 5 and 10 in the window and a hit of 12, it would write 12
+over both and lose 5 (R2-2 in *Saltation-ZROP design review*).
+
+The rules above handle these cases:
+
+- The matched slot is granted, or its slot reused, between the compare and the merge (DR-6). The hit allocates.
+- A hit to the same sample one cycle ahead is still in E1. The compare against E1 and the two registered slots
+  follow it into the window.
+- A slot would leave while a merged key is being compared. Its head is held back.
+- Two hits name one slot in the same cycle. The lower-numbered lane merges and the others allocate.
+- Merges into one slot come in consecutive cycles. The compare takes the key being written.
+
+Assertions check that a merge has one target at most and keeps its sample, that a slot with a merge pending stays
+valid and neither leaves nor is refilled, that no slot has two writers in a cycle, and that the free count and the
+age order agree with the valid slots.
 
 Crossbar
 --------
@@ -574,29 +615,30 @@ inverts at each stage of a chain, and the scan shift simulation allows for it.
      - Level
      - Clock
      - ``scan_in`` and ``scan_out`` bits
-     - Flops a chain (estimate)
+     - Flops a chain
    * - 2 in each bank, 8 in all
      - bank
      - ``clk_core``
      - 0 to 7, bank b on 2b and 2b+1
-     - 1,090
+     - 1,091 and 1,092 (trial run)
    * - 3
      - ingress
      - ``clk_core``
      - 8 to 10
-     - 1,130
+     - 1,386 to 1,387 (trial run)
    * - 4
      - top core logic
      - ``clk_core``
      - 11 to 14
-     - 1,330
+     - about 1,330 (estimate)
    * - 1
      - ring node
      - ``clk_ring``
      - 15
-     - 130
+     - about 130 (estimate)
 
-Each chain stays under about 1,350 flops, so a full load takes under 14 us at 100 MHz.
+The partition figures are the stitched chains of the trial run through placement. The longest chain, in the
+ingress, takes under 14 us to load at 100 MHz.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``zrop_clock_gate``, with the test enable on ``scan_en`` so
 that every gated register shifts. They cover the valid-bit groups, the conflict queue, each entry and the output
@@ -605,27 +647,29 @@ register of the readout slices, and each counter.
 Floorplan
 ---------
 
-The outline is a 240 x 312 um rectangle whose northeast quarter (x > 120, y > 156) belongs to the ray-traversal
-unit's shared cache. That quarter carries hard placement and routing blockages on every layer, and nothing of
-ours is routed through it. Hit pins sit on the west edge, and readout, ring, clock, reset and scan pins on the
-south edge.
+The outline is a rectangle of about 296 x 312 um whose northeast quarter belongs to the ray-traversal unit's shared
+cache. That quarter carries hard placement and routing blockages on every layer, and nothing of ours is routed
+through it. Hit pins sit on the west edge, and readout, ring, clock, reset and scan pins on the south edge. The
+figures in this section come from the trial run through placement: the partitions as placed, and the top's
+floorplan built around their abstracts (the ``OUTLINE``, ``QUARTER``, ``STREETS`` and ``CHANNELS`` lines of its
+log).
 
 ::
 
-   y=312 +------------------------------+
-         | INGRESS  | BANK0             |    x > 120 and y > 156
-         | 40 x 140 | 62 x 134.5        |    belong to the neighbor
-   y=166 +----------+-------------------+
-         | mid street, 12 um            |
-   y=154 +----------+----------------+--+-------------+----------------+
-         | HUB      | BANK1          | BANK2          | BANK3          |
-         | 40 wide  | 62 x 134.5     | 62 x 134.5     | 62 x 134.5     |
-   y=19  +----------+----------------+----------------+----------------+
-         | south street, 19.4 um: S2 stations and readout slices       |
-   y=0   +-------------------------------------------------------------+ x=240
+   y=312 +------------------------------------+
+         | INGRESS            | BANK0         |   x > 148.18, y > 155.95
+         | 79.9 x 142.3       | 61.3 x 135    |   belong to the neighbor
+   y=167 +--------------------+---------------+
+         | mid street, 12 um                  |
+   y=155 +-------------------------+----------+----+---------------+---------------+
+         | HUB                     | BANK1         | BANK2         | BANK3         |
+         | 107 wide                | 61.3 x 135    | 61.3 x 135    | 61.3 x 135    |
+   y=20  +-------------------------+---------------+---------------+---------------+
+         | south street, 20 um: S2 stations and readout slices                     |
+   y=0   +-------------------------------------------------------------------------+ x=296.4
 
-The floorplan script places the partitions by rule from their sizes, so the figure shows the planned sizes and
-the script follows the real ones.
+The floorplan script derives the outline from the partition sizes in their abstracts and places the partitions by
+rule, so it follows any change of size. Every partition has the same orientation.
 
 .. list-table::
    :header-rows: 1
@@ -634,33 +678,36 @@ the script follows the real ones.
      - Placement rule
      - Faces
    * - ``u_bank1`` to ``u_bank3``
-     - in a row on the south street ending 2.16 um from the east edge, with 4 um channels between banks
+     - in a row on the south street, bank 3 at least 2.16 um from the east edge, 0.864 um channels between banks
      - south street
    * - hub (top logic)
-     - the rest of the row, west of bank 1, about 40 um wide
+     - the rest of the row, west of bank 1
      - both streets
-   * - ``u_ingress``
-     - 2.16 um from the west edge, about 12 um above banks 1 to 3
-     - hit pins to the west, bank channels to the mid street
    * - ``u_bank0``
-     - 4 um east of the ingress, on the same line
+     - on the north row, 2.16 um west of the neighbor's quarter
      - mid street
+   * - ``u_ingress``
+     - on the north row, 0.864 um west of bank 0 or a little more on the grid, which leaves the rows west of it for
+       the top's hit-pin buffers and port gates
+     - hit pins to the west, bank channels to the mid street
    * - mid street (top logic)
-     - between the bank row and the north row, x < 120
+     - between the bank row and the north row, west of the quarter
      -
    * - south street (top logic)
-     - below the bank row, 19.44 um (the 20 um street on the 2.16 um placement grid)
+     - below the bank row
      -
 
-Partition origins sit on a grid of 0.432 um in x and 2.16 um in y, which keeps the sites, the rows and the M4
-and M5 tracks of both levels in step. The script stops if a partition would reach into the neighbor's quarter.
-Plain channels between partitions are 4 um, within the 12 um allowed. Every bank has the same orientation.
+Partition origins sit on a grid of 0.432 um in x and 0.048 um in y, which keeps the sites and the M4 and M5
+tracks of both levels in step. Plain channels between partitions carry wires only. The script stops if the bank
+row reaches into the neighbor's quarter, if the ingress leaves less than 1 um of rows at the west edge, or if a
+channel is wider than the 12 um allowed. Rows that reach above the quarter's south edge end 2 um short of its west
+edge.
 
 - Bank. A logic spine runs between two columns of four SRAMs, which are flush with the bank's west and east
   edges. The west column is mirrored, so that both columns' pins face the spine. The bank's ports are on its
   south edge, within the spine.
-- Ingress. Its hit pins are on its west edge, beside the top's hit pins, and the strip of 2.16 um holds the top's
-  port buffers and reset gates. Its other ports leave on its south edge into the mid street, right above the hub.
+- Ingress. Its hit pins are on its west edge, beside the top's hit pins. Its other ports leave on its south edge
+  into the mid street, above the hub.
 - Hub. It holds the four S1 stations, the tile control, the readout sequencer and slice 0, the registers and
   counters, the reset pipeline and the ring node, which sits next to the ring pins.
 - Streets. The S2 stations and readout slices of banks 1 to 3 sit in the south street in front of their banks.
@@ -669,73 +716,102 @@ Plain channels between partitions are 4 um, within the 12 um allowed. Every bank
 Partitions route on M1 to M6 and bring their power pins out on M6. The top routes signals up to M7 and carries
 power on M8 and M9, fed from bump sites on a 45 um pitch for each rail.
 
+Outline
+~~~~~~~
+
+The neighbor's quarter is the northeast quadrant, so the north row, which holds the ingress and bank 0 west of the
+quarter, sets half the width, and the bank row sets half the height. Either side is raised where the other row
+needs more. Both are rounded up to 0.864 um, so that the quarter's edges fall on the 0.432 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width, north row from the west edge
+     - um
+   * - die margin, row halo and 2.16 um of rows for the hit-pin buffers
+     - 3.59
+   * - ``u_ingress``
+     - 79.92
+   * - channel
+     - 0.86
+   * - ``u_bank0``
+     - 61.34
+   * - gap to the quarter
+     - 2.16
+   * - north row
+     - 147.88
+   * - die width, twice the row on the 0.864 um grid
+     - 296.35
+
+The south row needs only 228.35 um with the 40 um hub of the plan (the die margin, the hub, three banks, two
+channels and the east gap), so the north row sets the width, and the hub takes the rest, 106.70 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height from the south edge
+     - um
+   * - south street (20 um on the 0.048 um grid)
+     - 20.02
+   * - banks 1 to 3, whose top at 155.02 um asks for a die at least 310.03 um high
+     - 135.00
+   * - mid street
+     - 12.02
+   * - north row, the ingress being the taller
+     - 142.29
+   * - gap to the north edge
+     - 2.16
+   * - north row top with its gap, which sets the die height
+     - 311.49
+   * - die height on the 0.864 um grid
+     - 311.90
+
+The quarter therefore starts at x = 148.18 and y = 155.95 um, 0.94 um above the bank row. After placement on the
+0.432 um grid, the trial floorplan has 1.30 um from the ingress to bank 0, 0.86 um between banks, 2.16 um from
+bank 0 to the quarter and 2.57 um above the north row, and 2.02 um of rows west of the ingress. The plan's outline
+was 240 x 312 um. It was widened because the ingress as placed, 79.9 um wide, is about twice the planned width.
+
 Partition area
 ~~~~~~~~~~~~~~
 
 Each partition's floorplan script takes the cell area from synthesis, adds the exact area of the scan swap and
 15% for repair, hold buffers and the clock tree, adds the macros and divides by the target utilization. One side
-is fixed and the other follows from that area.
+is fixed and the other follows from that area, rounded up to the 0.432 um grid.
 
-- The bank's height is its SRAM columns, four SRAMs of 33.6 um on the 0.27 um row grid, 134.46 um.
-- The ingress's height is that of the north row beside bank 0, 140 um.
-- Widths are rounded up to the 0.432 um grid.
-
-Before synthesis we sized the levels from their flops and cell estimates. A scan flop (``SDFHx1``) is 0.36 um2,
-and we take 0.075 um2 for an average logic cell, between a NAND2 (0.058 um2) and an AOI22 (0.087 um2). Every
-figure in this table is an estimate until the first synthesis.
+- The bank's height is its SRAM columns, four SRAMs of 33.6 um on the 0.27 um row grid (a core of 134.46 um),
+  plus a row at the south and north edges.
+- The ingress's height is set at 142.5 um, which the row grid makes 142.29 um. It sets the north row, and with it
+  the top's height.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
+   * - Item, trial run
      - Bank
      - Ingress
-     - Top
-   * - flops
-     - 2,180
-     - 3,390
-     - 5,450
-   * - logic cells
-     - 16,820
-     - 16,610
-     - 4,550
-   * - cell area, um2
-     - 2,050
-     - 2,470
-     - 2,300
+   * - cells from synthesis, um2
+     - 1,751.5
+     - 4,748.9
+   * - scan swap, um2
+     - 159.1
+     - 303.2
    * - after 15% growth, um2
-     - 2,350
-     - 2,840
-     - 2,650
+     - 2,197.2
+     - 5,809.9
    * - macros, um2
-     - 2,250
-     - 0
+     - 2,247.2
      - 0
    * - core area at target, um2
-     - 8,520 at 54%
-     - 5,460 at 52%
-     - about 11,500 available
+     - 8,230.4 at 54%
+     - 11,172.9 at 52%
    * - outline, um
-     - 63.5 x 134.46
-     - 39.3 x 139.9
-     - hub and streets
+     - 61.344 x 135.000
+     - 79.920 x 142.290
 
-The flops follow from the storage that the design needs.
-
-- The bank has 1,024 valid bits, 609 in the conflict queue (eight entries of 75 bits and the ready bits), 153 in
-  the input skid buffer, 380 in the four pipeline stages, and about 20 for the readout port, drain, events, reset
-  and clear.
-- The ingress has 608 in the port skid buffers, 388 in E1, 1,232 in 16 window slots of 77 bits, about 440 in
-  the lanes' age order, about 620 in the crossbar output registers, and about 100 for the rest.
-- The top has 3,380 in the four readout slices (12 entries and an output register of 64 bits each), about 1,360
-  in the eight stations, 438 in the counters and their event registers, about 210 in the ring node and the
-  crossing, and about 60 for the tile control, sequencer and reset pipeline.
-
-At these estimates the bank is about 1.5 um wider than the planned 62 um, which narrows the hub from 40 to about
-34 um, and the ingress fits the planned 40 um. Each window entry costs about 100 flops (its slot and its share
-of the age order) and about 600 logic cells, about 90 um2 after growth. The north row leaves the ingress about
-48 um beside bank 0, enough for about 22 entries. A larger window (up to 32 is allowed) needs
-a new outline, so the window is set before the outline is locked.
+The ingress came out at about twice the cell area that we had estimated from its flops before synthesis (about
+2,500 um2 at 16 window entries), and the bank close to its estimate. The window was then reduced to 14 entries
+to bring the block nearest its planned cell count. The figures above are from the trial at 16 entries. A larger
+window widens the ingress and with it the outline, so the window is set before the outline is locked.
 
 Streets
 ~~~~~~~
@@ -753,25 +829,24 @@ we count 88% of the tracks as usable once the power straps are in.
      - Usable
      - East-west wires (estimate)
    * - south
-     - 19.44 um
-     - 405
-     - 303
-     - 620
+     - 20.02 um
+     - 417
+     - 312
+     - 640
      - 280 east of the hub
    * - mid
-     - about 12.4 um
-     - 258
-     - 193
-     - 395
+     - 12.02 um
+     - 250
+     - 187
+     - 384
      - 160
 
 Each of banks 1 to 3 needs 93 wires between S1 and S2. That is 77 for its hit channel (valid, ready, drain, 10
 index bits and the 64-bit key), 13 toward the bank for the reset, the clear and the readout read, and 3 back for
-``drain_done`` and the two events. Its read data goes straight to its own slice and
-does not run along the street. The mid street carries bank 0's channel and control, plus its 65 bits of read data
-back to slice 0 in the hub. Both streets stay under half of their usable tracks, which leaves the rest to the
-stations and slices that sit in them. The first global route of the top confirms both widths before the outline
-is locked.
+``drain_done`` and the two events. Its read data goes straight to its own slice and does not run along the
+street. The mid street carries bank 0's channel and control, plus its 65 bits of read data back to slice 0 in the
+hub. Both streets stay under half of their usable tracks, which leaves the rest to the stations and slices that
+sit in them. The first global route of the top confirms both widths before the outline is locked.
 
 Pins
 ~~~~
@@ -786,7 +861,7 @@ Pins
    * - top, west
      - hit ports
      - 328
-     - 140 um beside the ingress
+     - 142.3 um beside the ingress
    * - top, south
      - ``readout_data``, below each slice
      - 256
@@ -798,11 +873,11 @@ Pins
    * - ingress, west
      - hit ports
      - 328
-     - 140 um
+     - 142.3 um
    * - ingress, south
      - bank channels, tile control, events, reset, scan
      - 342
-     - 40 um, 41% of the M5 tracks
+     - 79.9 um, about 21% of the M5 tracks
    * - bank, south
      - hit channel, tile control, readout, events, reset, scan
      - 165
@@ -955,12 +1030,14 @@ so the limit is shared out.
      - the partition's M6 pins to its cells and SRAMs
 
 Every SRAM is assumed to draw 3 mW, 24 mW a bank and 96 mW for the block. That is 38 mA a bank at 0.63 V before
-any logic, on about 8,500 um2, so the bank's M6 grid carries the densest current in the block.
+any logic, on about 8,300 um2, so the bank's M6 grid carries the densest current in the block.
 
-The top's IR-drop analysis must carry each partition instance's full power at SS, including the 24 mW of SRAM in
-each bank, spread over that instance's M6 supply pins. Without it the top sees only its own cells, and every
-level can pass its share while the sum exceeds 3% (R2-5 in the design review). The bumps are on a 45 um pitch for
-each rail, about 27 a rail over the 56,160 um2 of the L (estimate).
+The top's IR-drop analysis must carry each partition instance's power at SS, spread over that instance's M6
+supply pins. Without it the top sees only its own cells, and every level can pass its share while the sum exceeds
+3% (R2-5 in *Saltation-ZROP design review*). Sign-off's IR check of the top takes each partition's power from that
+partition's own sign-off run, whose power includes the bank's 8 x 3 mW of SRAM, so the top's grid carries the
+partitions' current. The bumps are on a 45 um pitch for each rail, about 34 a rail over the 69,300 um2 of the L
+(estimate).
 
 Both levels use the same cell grid up to M6: rails on M1 and M2, and straps on M5 and M6 every 5.4 um. A
 partition's M6 straps are its supply pins, and the SRAMs' M4 supply bars are reached from the M5 straps above
@@ -984,64 +1061,128 @@ targets that sign-off does not measure. Their results are kept with the runs.
 Model checking
 --------------
 
-The Murphi models cover the parts of the design where requests collide, each at the smallest size at which the
-collisions occur. ``make model`` runs every model with rumur outside CI, and a model must finish within five
-minutes. Each model also runs once for each of its seeded faults, which are kept with the test cases, and must
-report every one. Among them are a hit that merges into the issuing queue entry (DR-4) and a ring request
-executed again after a core reset (DR-2).
+Two Murphi models cover the parts of the design where requests collide, each at the smallest size at which they
+collide. ``make model`` compiles each with rumur and runs it outside CI, and a model must finish within five
+minutes. Each model is then run once for each of its seeded faults, kept with the test cases, and must stop on
+every one with the expected message.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
-     - Scope and size
+     - Covers
+     - Size
      - Checks
    * - ``bank_pipeline``
-     - One bank a core edge at a time, as the RTL has it: the input skid buffer, the issue decision, the queue,
-       the four in-flight stages, the valid bits, the drain token, readout reads and the clear. Three samples,
-       keys of four values (the largest standing for all ones), two queue entries, five hits a tile.
-     - Each sample reads out as the minimum key of its hits, or all ones. Every accepted hit is held until it is
-       written. One queue entry a sample, at most one ready entry, no sample issued while in flight, no SRAM read
-       of a row written on the same edge, no clear during a write, no overflow. The bank drains.
-   * - ``bank_rmw``
-     - The same bank pipeline without readout reads and with a one-entry input register. Three samples, keys of
-       three values, two queue entries.
-     - Every key taken is written or still on its way. A drained bank holds the minimum key of every sample.
-       One write in flight a sample, one queue entry a sample, no SRAM read of a row written on the same edge.
-       The bank drains.
+     - One bank, one core edge a step, as the RTL has it: the two-entry input buffer, the issue decision, the
+       conflict queue, the issue, read, data and write registers, the SRAM and valid bits, the clear, readout
+       reads and the drain token.
+     - Three samples, keys of four values (the largest standing for all ones), two queue entries, five hits a
+       tile.
+     - The lowest key held anywhere in the bank for each sample equals the minimum of its accepted hits, so no
+       hit is lost. One queue entry a sample, one ready entry at most, no sample issued while in flight, no SRAM
+       read of a row written on the same edge, no readout read while hits are in the bank, no clear during a
+       write, no overflow. Each readout read returns the minimum or all ones, and the bank drains within 16
+       edges of the token.
    * - ``tile_ring``
-     - The tile protocol and the ring crossing as messages between units. Two ports with lanes two deep, one
-       bank behind one station two deep, at most one hit from each port in a tile, ``FORCE_CLOSE`` as the only
-       register access, two request numbers, both resets asserted and released at any time.
+     - The tile protocol and the ring crossing, as messages between units. They share only the core reset and the
+       ``FORCE_CLOSE`` write, so each is explored from a start state of its own with the other idle.
+     - Tile: two ports with lanes two deep, one window entry a port, one bank behind a station two deep, one hit
+       a port a tile, stale tags, a force-close and a core reset at any time. Ring: two request numbers, three or
+       four core edges a ring edge, both resets asserted and released at any time.
      - The readout holds exactly the hits accepted in the tile, and no hit reaches the bank behind the drain
-       token. No request is executed twice, and an answer without the error flag belongs to a request executed
-       exactly once and carries its own result. The request word is still while req is high, and the response
-       word is stable for a ring period before it is captured. Every tile closes and the ring node returns to
+       token. No request is executed twice, an answer without the error flag belongs to a request executed once
+       and carries its own result, the request word is still while the core captures it, and the response word
+       has been still for a ring period when the ring captures it. Every tile closes and the ring node returns to
        idle.
 
-What the models leave out does not change these properties at their size. The bank models use two queue
-entries where the design has eight, of which at most five are ever used. The tile and ring model has two ports
-instead of four, and it sends the ends as markers in the lanes, which the design replaces by an equivalent wait
-for empty lanes.
+The results below come from ``make model`` on 22 December 2026, with Debian's rumur 2025.02.02 on two threads.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
-     - States explored
+     - States
+     - Rules fired
+     - Time
      - Result
-     - Decisions and findings
+     - Seeded faults caught
    * - ``bank_pipeline``
-     - not yet reported
-     - not yet reported
-     -
-   * - ``bank_rmw``
-     - not yet reported
-     - not yet reported
-     -
+     - 1,211,758
+     - 2,786,692
+     - 48 s
+     - no error
+     - 5 of 5
    * - ``tile_ring``
-     - not yet reported
-     - not yet reported
-     -
+     - 115,482
+     - 367,171
+     - under 1 s
+     - no error
+     - 4 of 4
 
-Each counterexample becomes a bench case.
+.. list-table::
+   :header-rows: 1
+
+   * - Seeded fault
+     - Model
+     - Stops with
+   * - data register left out of the in-flight set
+     - ``bank_pipeline``
+     - a sample is issued at most once while in flight
+   * - ``drain_done`` without waiting for the queue
+     - ``bank_pipeline``
+     - key wrong at drain_done
+   * - a hit merges into the queue entry that issues (DR-4)
+     - ``bank_pipeline``
+     - every accepted hit is held until it is written
+   * - ``hit_ready`` never rises again
+     - ``bank_pipeline``
+     - deadlock
+   * - a hit to a written sample writes whatever its key
+     - ``bank_pipeline``
+     - every accepted hit is held until it is written
+   * - readout while the bank still holds a hit
+     - ``tile_ring``
+     - readout does not hold exactly the tile's accepted hits
+   * - drain once every port has ended, without waiting for the lanes and the window (DR-3)
+     - ``tile_ring``
+     - readout does not hold exactly the tile's accepted hits
+   * - 5 quiet cycles after a core reset instead of 8
+     - ``tile_ring``
+     - response word changed less than a ring period before capture
+   * - a req still high after a core reset is executed (DR-2)
+     - ``tile_ring``
+     - request executed twice
+
+Findings
+~~~~~~~~
+
+The models confirmed DR-2, DR-3 and DR-4 of *Saltation-ZROP design review*: each fix is needed, and the faults
+above that undo them are caught. Writing them also settled the following.
+
+- After a core reset the core keeps ack low for 8 core cycles (9.4 ns, over two ring periods) before its first
+  look at req. The ack synchronizer in the ring domain has no reset, so it can still show an ack from before the
+  reset. With 5 cycles the ring side can miss the fall of ack and capture a response word that has just changed.
+- The write register (E10) need not be in the in-flight set. A hit that issues at the edge at which its sample is
+  written reads the SRAM one edge later and sees the new word. The bank model with the write register left out
+  passed (886,864 states in 37 s, a separate run on the same day). We keep it in the set, which costs a repeated
+  sample one cycle. The data register (E9) must stay, as the first seeded fault shows.
+- The conflict queue holds at most five of its eight entries. At most one entry is ready, and every other entry
+  waits on one of the four in-flight samples, which are all different. An RTL assertion checks the bound. The
+  model's two entries can fill, so it also covers the full-queue stall, which the RTL never reaches.
+- The queue needs no age order. Only the write stage retires a sample at an edge and a ready entry issues at
+  once, so at most one entry is ever ready and the oldest-first rule never has to choose. The model asserts this.
+
+What the models leave out does not change these properties at their size.
+
+- ``bank_pipeline`` has three samples, declared as a scalarset, so only equality between samples matters to it.
+  It has no SRAM rows or index bits, and it receives any hit stream that ``hit_ready`` allows, without the
+  coalescer, crossbar or stations in front.
+- ``tile_ring`` has two ports instead of four and one bank. Its ends travel as markers in the lanes. The RTL
+  replaces them by an equivalent wait: an ended port takes nothing more, so once its skid buffer and E1 are empty,
+  every hit it sent has passed E2. A register access carries only its request number, and a core reset lasts at
+  least 2 core edges instead of 5. The coalescer's merge timing is reduced to one merge flag.
+
+Each counterexample became a bench case. The ``core_reset`` run sweeps a core reset across a ring write in
+flight (DR-2), the ``hazards`` run ends a port with its last hit after the others have ended (DR-3), and the
+``bank`` run sends a third hit to a sample in the cycle its queued second hit issues (DR-4).
