@@ -49,13 +49,14 @@ WAIT_SENT = 0x11             # waits until every released beat is transferred
 WAIT_CORE = 0x12             # first: clk_core cycles
 WAIT_RING = 0x13             # first: clk_ring cycles
 READY_PERCENT = 0x14         # first: chance of readout_ready in each cycle
-THROUGHPUT = 0x15            # first: warm-up cycles, second: window; prints the figure unless later
+THROUGHPUT = 0x15            # first: warm-up cycles, second: window, payload: least hits a thousand cycles;
+                             # prints the figure unless later
 FAIRNESS = 0x16              # first: warm-up cycles, second: window, payload: ports that share a bank
 EXPECT_SAMPLE = 0x20         # first: sample {y, x, s}, payload: key
 CHECK_TILE = 0x21            # compares the next 1,024 readout beats with the expected samples
 RING_READ = 0x30             # payload: [71:64] address, [63:32] mask, [31:0] value
 RING_WRITE = 0x31            # payload: [71:64] address, [31:0] data
-RING_READ_AT_MOST = 0x32     # payload: [71:64] address, [31:0] limit
+RING_READ_BETWEEN = 0x32     # payload: [71:64] address, [63:32] least, [31:0] most
 RING_PASS = 0x33             # first: beats for other nodes, second: idle percent
 RING_BUSY = 0x34             # a read behind first passing beats; payload as RING_READ without mask
 RING_SECOND = 0x35           # a read (payload) with a second request (first: address, second: write) behind it
@@ -240,8 +241,8 @@ class Script:
     def ready_percent(self, percent):
         self.emit(READY_PERCENT, first=percent)
 
-    def throughput(self, warmup, window, later=False):
-        self.emit(THROUGHPUT, flags=FLAG_LATER if later else 0, first=warmup, second=window)
+    def throughput(self, warmup, window, later=False, least=4000):
+        self.emit(THROUGHPUT, flags=FLAG_LATER if later else 0, first=warmup, second=window, payload=least)
 
     def fairness(self, warmup, window, ports):
         self.emit(FAIRNESS, first=warmup, second=window, payload=ports)
@@ -278,8 +279,8 @@ class Script:
         payload = (address << 64) | ((mask & 0xFFFFFFFF) << 32) | (value & 0xFFFFFFFF)
         self.emit(RING_READ, flags=FLAG_ERROR if error else 0, payload=payload)
 
-    def ring_read_at_most(self, address, limit):
-        self.emit(RING_READ_AT_MOST, payload=(address << 64) | (limit & 0xFFFFFFFF))
+    def ring_read_between(self, address, least, most):
+        self.emit(RING_READ_BETWEEN, payload=(address << 64) | ((least & 0xFFFFFFFF) << 32) | (most & 0xFFFFFFFF))
 
     def ring_write(self, address, data):
         error, closes = self.model.write(address, data)
@@ -294,7 +295,7 @@ class Script:
         for address in EXACT_COUNTERS:
             self.ring_read(address)
         for address in STATISTICS:
-            self.ring_read_at_most(address, self.model.bounds[address])
+            self.ring_read_between(address, 0, self.model.bounds[address])
 
     def finish(self):
         self.emit(FINISH)
@@ -466,6 +467,32 @@ def run_backpressure():
     script.fairness(60, 200, 0b0011)
     script.wait_sent()
     script.tile()
+
+    # Every port streams to its own bank, and in every 33 cycles port p pauses in cycle p and sends one beat to
+    # the bank of the port below in cycle p + 1, just after that port's own pause and visit. Round robin serves
+    # the visiting beat within a few grants, so the lane behind it never backs up into a full window, and all
+    # four ports keep their offered 32 beats in 33 cycles.
+    tag = script.model.tag
+    streams = [[] for _ in range(PORTS)]
+    for port in range(PORTS):
+        idle = 0
+        for period in range(24):
+            for position in range(33):
+                if position == port:
+                    idle = 1
+                    continue
+                if position == port + 1:
+                    sample = sample_of(512 + period, (port - 1) % BANKS)
+                else:
+                    sample = sample_of((32 * period + position) % 512, port)
+                streams[port].append((hit_word(random_key(rng), sample, tag), idle))
+                idle = 0
+    ended_streams(streams, tag, rng, separate=False)
+    script.ready_percent(100)
+    script.play(streams)
+    script.throughput(66, 594, later=True, least=3800)
+    script.wait_sent()
+    script.tile()
     script.counters()
     script.finish()
     return script
@@ -534,6 +561,29 @@ def run_core_reset():
     script.wait_sent()
     script.tile()
     script.counters()
+
+    # One-edge resets part-way through a readout, each followed by a tile that leaves empty the pixels that were
+    # being read when the reset came. The tile before it writes those pixels, so a valid bit left behind would
+    # show an old key instead of all ones.
+    for beats in (120, 360, 700):
+        tag = script.model.tag
+        streams = random_streams(rng, tag, 60, idle=0.1)
+        for pixel in range(beats - 8, beats + 24):
+            for s in range(4):
+                streams[(pixel + s) % PORTS].append((hit_word(random_key(rng), sample_of(pixel, s), tag), 0))
+        script.play(ended_streams(streams, tag, rng))
+        fresh = ZropModel()
+        far = [pixel for pixel in range(PIXELS) if not beats - 48 <= pixel < beats + 64]
+        streams = [[(hit_word(random_key(rng), sample_of(rng.choice(far), rng.randrange(4)), 0), gap(rng, 0.2))
+                    for _ in range(50)] for _ in range(PORTS)]
+        script.play(ended_streams(streams, 0, rng), fresh)
+        script.ready_percent(25)
+        script.expect(script.take_tile())
+        script.emit(CORE_RESET, flags=FLAG_IN_READOUT, first=1, second=NO_SEGMENT, payload=beats)
+        script.model = fresh
+        script.ready_percent(100)
+        script.wait_sent()
+        script.tile()
 
     # realign the tag from the ring, then send hits with the new tag
     script.ring_write(REG_TILE_TAG, 3)
@@ -911,6 +961,31 @@ def run_hazards():
         script.wait_sent()
         script.tile()
 
+    # Every eight cycles a sample gets a first hit and, one to six cycles later, two more hits one cycle apart,
+    # each on any port and each nearer than the one before. The other slots of every port carry distinct
+    # samples nine times in ten, so the window stays nearly full, and the slot of the first hit is often granted
+    # and refilled just as the later hits reach E2. A merge that followed that stale slot would land on another
+    # sample.
+    for _ in range(4):
+        tag = script.model.tag
+        timeline = [[None] * 1220 for _ in range(PORTS)]
+        pixels = iter(rng.sample(range(PIXELS), PIXELS))
+        for start in range(0, 1200, 8):
+            sample = sample_of(next(pixels), rng.randrange(BANKS))
+            later = rng.randint(1, 6)
+            keys = sorted((random_key(rng) for _ in range(3)), reverse=True)
+            for offset, key in zip((0, later, later + 1), keys):
+                free = [port for port in range(PORTS) if timeline[port][start + offset] is None]
+                timeline[rng.choice(free)][start + offset] = hit_word(key, sample, tag)
+        others = iter(rng.sample(range(SAMPLES), SAMPLES))
+        for port in range(PORTS):
+            for cycle in range(1200):
+                if timeline[port][cycle] is None and rng.random() < 0.9:
+                    timeline[port][cycle] = hit_word(random_key(rng), next(others), tag)
+        script.play(ended_streams(timeline_streams(timeline), tag, rng))
+        script.wait_sent()
+        script.tile()
+
     # four hits a cycle still, after all the merges above
     tag = script.model.tag
     script.play(sustained_streams(rng, tag, 700))
@@ -1044,6 +1119,30 @@ def run_bank():
                               for offset, port, rank in zip((0, 1, 2 + spacing), ports, order)]
                     schedule.place(bank, events, 10)
     script.play(ended_streams(schedule.streams(), tag, rng, separate=True))
+    script.wait_sent()
+    script.tile()
+
+    # Queue events of one bank at a time. Three hits to one sample reach the bank on consecutive cycles, so the
+    # second waits in the queue while the first is in flight and the third merges into it. The counters are
+    # statistics, but this timing makes some of the events certain, so they also get a floor.
+    tag = script.model.tag
+    for bank in range(BANKS):
+        script.ring_write(REG_QUEUE_MERGES, 0)
+        for other in range(BANKS):
+            script.ring_write(REG_QUEUED_BANK + other, 0)
+        schedule = Schedule()
+        pool = pixel_pool(rng, 12)
+        for _ in range(12):
+            sample = sample_of(next(pool), bank)
+            schedule.place(bank, [(offset, bank, hit_word(random_key(rng), sample, tag)) for offset in range(3)], 10)
+        script.play(schedule.streams())
+        script.wait_sent()
+        script.wait_core(40)
+        for other in range(BANKS):
+            address = REG_QUEUED_BANK + other
+            script.ring_read_between(address, 12 if other == bank else 0, script.model.bounds[address])
+        script.ring_read_between(REG_QUEUE_MERGES, 6, script.model.bounds[REG_QUEUE_MERGES])
+    script.play(ended_streams([[] for _ in range(PORTS)], tag, rng, separate=True))
     script.wait_sent()
     script.tile()
 

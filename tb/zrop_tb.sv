@@ -16,7 +16,7 @@ module zrop_tb;
   localparam logic [7:0] CHECK_TILE = 8'h21;
   localparam logic [7:0] RING_READ = 8'h30;
   localparam logic [7:0] RING_WRITE = 8'h31;
-  localparam logic [7:0] RING_READ_AT_MOST = 8'h32;
+  localparam logic [7:0] RING_READ_BETWEEN = 8'h32;
   localparam logic [7:0] RING_PASS = 8'h33;
   localparam logic [7:0] RING_BUSY = 8'h34;
   localparam logic [7:0] RING_SECOND = 8'h35;
@@ -36,6 +36,8 @@ module zrop_tb;
   localparam logic [31:0] ID_VALUE = 32'h5A52_0001;
   localparam int OPEN_EDGE = 8;                // first edge of a core release that transfers a beat
   localparam int RING_BACK_EDGE = 4;           // first edge of a ring release that takes a beat
+  localparam int QUIET_CYCLES = 8;             // ack held low after a core reset
+  localparam int ACK_TO_ANSWER = 4;            // two synchronizer flops, the capture and the output register
   localparam int RING_PROBES = 10;
   localparam int RESPONSE_CYCLES = 24;         // request taken to response, on an idle ring
   localparam int SENT_TIMEOUT = 20000;
@@ -433,6 +435,7 @@ module zrop_tb;
   } response_t;
 
   int ring_cycle = 0;
+  realtime ring_time [64];                     // recent ring edges, by ring cycle modulo 64
   event ring_step;
   bit ring_low_seen = 1'b0;
   bit ring_judged = 1'b0;
@@ -455,6 +458,7 @@ module zrop_tb;
     int match;
     pass_t keep [$];
     ring_cycle++;
+    ring_time[ring_cycle % 64] = $realtime;
     keep.delete();
     out_valid = ring_out_valid;
     out_data = ring_out_data;
@@ -645,7 +649,7 @@ module zrop_tb;
   endtask
 
   // A later measurement, after traffic that filled the window, prints a note instead of the figure.
-  task automatic throughput(int warmup, int window, bit later);
+  task automatic throughput(int warmup, int window, bit later, int least);
     longint start;
     longint accepted;
     int limit = core_cycle + SENT_TIMEOUT;
@@ -662,8 +666,9 @@ module zrop_tb;
       $display("NOTE %0d hits a thousand cycles in a later window", accepted);
     else
       $display("FIGURE hits_per_kcycle %0d", accepted);
-    if (accepted < 4000)
-      fail($sformatf("%0d hits in %0d steady cycles, the interface promises four a cycle", accepted, window));
+    if (accepted < least)
+      fail($sformatf("%0d hits a thousand cycles in %0d steady cycles, expected at least %0d", accepted, window,
+                     least));
   endtask
 
   // Ports that share one bank each take at least half of an even share of its hits.
@@ -804,6 +809,19 @@ module zrop_tb;
       expected[i] = '1;
     tiles_checked = tiles_read;
     wait_open(release_time);
+
+    // An error answer comes from the core's first look after the reset, and the core holds ack low for
+    // QUIET_CYCLES after edge 7 of the release. The answer is therefore seen no earlier than ACK_TO_ANSWER
+    // ring edges after the first ring edge past that time.
+    if (beat[44]) begin
+      realtime earliest = open_time + QUIET_CYCLES * core_period;
+      int first = cycle;
+      while (cycle - first < 2 * ACK_TO_ANSWER && ring_time[(first - 1) % 64] > earliest)
+        first--;
+      if (cycle < first + ACK_TO_ANSWER)
+        fail($sformatf("error answer to a write held across a core reset at ring cycle %0d, before ack could rise",
+                       cycle));
+    end
     repeat (20) @(ring_step);
   endtask
 
@@ -950,7 +968,7 @@ module zrop_tb;
       READY_PERCENT:
         ready_percent = first_of(word);
       THROUGHPUT:
-        throughput(first_of(word), second_of(word), flags[0]);
+        throughput(first_of(word), second_of(word), flags[0], int'(payload[15:0]));
       FAIRNESS:
         fairness(first_of(word), second_of(word), payload[3:0]);
       EXPECT_SAMPLE:
@@ -971,12 +989,15 @@ module zrop_tb;
         if (flags[1])
           closed = 4'hF;
       end
-      RING_READ_AT_MOST: begin
+      RING_READ_BETWEEN: begin
         ring_access(1'b0, address, 32'b0, beat, taken, cycle);
         check_response(beat, 1'b0, address, 1'b0, beat[31:0], '1, $sformatf("read of register %h", address));
         if (beat[31:0] > payload[31:0])
           fail($sformatf("register %h reads %0d, more than the %0d hits it can count", address, beat[31:0],
                          payload[31:0]));
+        if (beat[31:0] < payload[63:32])
+          fail($sformatf("register %h reads %0d, fewer than the %0d events that the case makes certain", address,
+                         beat[31:0], payload[63:32]));
       end
       RING_PASS:
         ring_pass(first_of(word), second_of(word));
