@@ -130,8 +130,10 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - high
      - Fixed. Each reset synchronizer is followed by one flop, and the domain's logic and port gates take the
        reset from that flop, so assertion follows the clock.
-     - No test fails on this fault yet. The bench checks that outputs move only at clock edges, but skips the
-       cycle in which the reset pin falls. Planned.
+     - ``make reset-edge``: the pin falls 5 ps after an edge, mid-period and 5 ps before an edge, and every port
+       of the domain must fall exactly at the first rising edge after it, and rise again at the edge the
+       interface names (passing, nine trials). ``make reset-edge-bad`` applies four patches that take the gate
+       from the synchronizer or a later flop, and each must fail in its own domain (passing).
    * - R2-5
      - The top's IR-drop check draws no current for the partitions. Each level can pass its share while the
        total drop exceeds 3% a rail.

@@ -73,16 +73,18 @@ insertion-report-bad:
 
 # OWN TARGETS
 own-checks:
-	$(own_checks_run) python3 scripts/own_checks.py
+	$(own_checks_run) python3 scripts/own_checks.py $(own_checks_stage_flag)
 
-# The placed ingress stands for every level, with every cell on SLVT and a fifth of its area in
-# hold buffers, and for both partitions' utilization, which is unrouted. The drops add up to 3.4%
-# on VDD and 1.8% on VSS, and two partitions stand 25 um apart. Every check but the VSS drop must
-# fail, and that one must pass.
+# The ingress stands for every level, with every cell on SLVT and a quarter of its cell area in
+# hold buffers, and for both partitions' utilization. It is the routed ingress once there is one,
+# else the placed one, whose utilization fails for the routing alone as well. The drops add up to
+# 3.4% on VDD and 1.8% on VSS, and two partitions stand 20 um apart. Every check but the VSS drop
+# must fail, utilization on its figure too, and the VSS drop must pass.
 own_checks_bad := $(own_checks_out)/own-bad
+own_checks_bad_source = build/zrop_ingress/$(or $(own_checks_stage),$(if $(wildcard build/zrop_ingress/final.odb),final,placed)).odb
 own-checks-bad:
 	@mkdir -p $(own_checks_bad)
-	@openroad -python -no_splash -exit $(own_checks_cases)/mix_bad.py build/zrop_ingress/placed.odb $(own_checks_bad) \
+	@openroad -python -no_splash -exit $(own_checks_cases)/mix_bad.py $(own_checks_bad_source) $(own_checks_bad) \
 		> $(own_checks_bad)/mix_bad.log 2>&1 || { cat $(own_checks_bad)/mix_bad.log; exit 1; }
 	@! $(own_checks_run) python3 scripts/own_checks.py \
 		--odb zrop_bank=$(own_checks_bad)/partition.odb --odb zrop_ingress=$(own_checks_bad)/partition.odb \
@@ -96,13 +98,16 @@ own-checks-bad:
 		grep -q "^FAIL  $$item " $(own_checks_bad)/own_checks.log || \
 			{ echo "own_checks.py did not fail $$item"; exit 1; }; \
 	done
+	@! grep '^FAIL  utilization_.*the figure alone passes' $(own_checks_bad)/own_checks.log || \
+		{ echo "own_checks.py failed utilization only for the stage"; exit 1; }
 	@grep -q '^PASS  ir_drop_VSS ' $(own_checks_bad)/own_checks.log || { echo "own_checks.py failed a good VSS drop"; exit 1; }
 	@echo "own_checks.py failed every bad input and passed the good one, as it must"
 
 # ALL
 # Every check runs, so that one failure does not hide another.
 own-signoff:
-	$(MAKE) --no-print-directory --keep-going scan-shift flat-timing insertion-report own-checks
+	$(MAKE) --no-print-directory --keep-going latency reset-x scan-shift flat-timing insertion-report own-checks
 
 own-checks-all-bad:
-	$(MAKE) --no-print-directory --keep-going scan-shift-bad flat-timing-bad insertion-report-bad own-checks-bad
+	$(MAKE) --no-print-directory --keep-going latency-bad reset-x-bad scan-shift-bad flat-timing-bad insertion-report-bad \
+		own-checks-bad

@@ -41,16 +41,24 @@ module zrop_xbar
     end
   end
 
-  // SELECTED HEAD
+  // LANE GRANTS
+  // Kept apart from the head select, because the coalescer's heads follow the grants. In one block
+  // the two would wake each other without end in an event-driven simulator.
   always_comb begin
     head_grant = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      head_grant = head_grant | grant[bank];
+    end
+  end
+
+  // SELECTED HEAD
+  always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       chosen_index[bank] = '0;
       chosen_key[bank] = '0;
       for (int lane = 0; lane < PORTS; lane++) begin
         chosen_index[bank] = chosen_index[bank] | (head_index[lane] & {INDEX_BITS{grant[bank][lane]}});
         chosen_key[bank] = chosen_key[bank] | (head_key[lane] & {KEY_BITS{grant[bank][lane]}});
-        head_grant[lane] = head_grant[lane] | grant[bank][lane];
       end
     end
   end

@@ -152,18 +152,22 @@ def floorplan_item(level, item, database, definition, lefs=(), routed=False):
         raise Failed("check_floorplan.py did not say whether the database is routed")
     where = f"check_floorplan.py on {definition or database}"
     if routed and state[1] != "routed":
-        return False, match[2], f"{where}, which is not routed; the target stands on the routed database"
+        alone = "passes" if match[1] == "PASS" else "fails"
+        return False, match[2], f"{where}, which is not routed, and the figure alone {alone}; " \
+            "the target stands on the routed database"
     return match[1] == "PASS", match[2], where
 
 
 def main():
     parser = argparse.ArgumentParser(description="The specification's targets that sign-off does not measure.")
-    parser.add_argument("--odb", action="append", help="LEVEL=PATH in place of build/LEVEL/final.odb")
+    parser.add_argument("--odb", action="append", help="LEVEL=PATH in place of build/LEVEL/STAGE.odb")
     parser.add_argument("--report", action="append", help="LEVEL=PATH in place of the level's sign-off report")
     parser.add_argument("--def", dest="definitions", action="append", help="LEVEL=PATH, a DEF for the floorplan items")
     parser.add_argument("--lef", action="append", default=[], help="a partition's LEF for a DEF of the top")
+    parser.add_argument("--stage", choices=("placed", "final"), default="final",
+                        help="the databases to read; the targets stand on the routed ones")
     args = parser.parse_args()
-    databases = {level: Path(f"build/{level}/final.odb") for level in LEVELS} | \
+    databases = {level: Path(f"build/{level}/{args.stage}.odb") for level in LEVELS} | \
         {level: Path(path) for level, path in pairs(args.odb).items()}
     reports = {level: default_report(level) for level in LEVELS} | \
         {level: Path(path) for level, path in pairs(args.report).items()}

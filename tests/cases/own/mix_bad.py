@@ -4,7 +4,7 @@ from pathlib import Path
 
 import odb
 
-# A level with every cell on SLVT and hold buffers worth a fifth of its cell area, from any
+# A level with every cell on SLVT and hold buffers worth a quarter of its cell area, from any
 # placed database. The same database stands for both partitions, and a copy with the four
 # banks and the ingress as empty blocks stands for the top.
 source, folder = sys.argv[1], Path(sys.argv[2])
@@ -34,7 +34,7 @@ for inst in list(block.getInsts()):
 buffer = db.findMaster("BUFx2_ASAP7_75t_SL")
 size = buffer.getWidth() * buffer.getHeight() / per_micron ** 2
 added = 0
-while added * size < 0.25 * area:
+while added * size < 0.35 * area:
     odb.dbInst_create(block, buffer, f"hold{900000 + added}")
     added += 1
 odb.write_db(db, str(folder / "partition.odb"))
