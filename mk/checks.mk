@@ -59,9 +59,10 @@ check-floorplan-bad:
 	@echo "check_floorplan.py failed the bad floorplan on every item, as it must"
 
 # CI
-# Sources and the bank's placement run side by side, and each signoff run and each flow level
+# Sources, the own simulations and the bank's placement run side by side, and each signoff run and each flow level
 # takes four threads. Every step runs, so that one failure does not hide another.
 ci:
 	$(MAKE) --no-print-directory --keep-going -j $(checks_jobs) ci-steps
 
-ci-steps: signoff-only early placed-zrop_bank check-floorplan-zrop_bank check-floorplan-bad
+ci-steps: signoff-only early placed-zrop_bank check-floorplan-zrop_bank check-floorplan-bad \
+	latency latency-bad reset-x reset-x-bad reset-edge reset-edge-bad
