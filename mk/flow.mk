@@ -71,28 +71,29 @@ build/$(1)/3_pdn.hash: flow-always build/$(1)/2_floorplan.odb $$(flow_inputs_$(1
 build/$(1)/3_pdn.odb: build/$(1)/3_pdn.hash
 	$(call flow_run,$(1),$(flow_pdn_$(1)),3_pdn)
 
-build/$(1)/4_1_scan.hash: flow-always build/$(1)/3_pdn.odb $$(flow_inputs_$(1)) flow/scripts/scan_swap.tcl
+build/$(1)/4_1_scan.hash: flow-always build/$(1)/3_pdn.odb $$(flow_inputs_$(1)) flow/scripts/scan_swap.tcl \
+		$(wildcard flow/scripts/scan_$(1).tcl)
 	$$(call flow_hash)
 
 build/$(1)/4_1_scan.odb: build/$(1)/4_1_scan.hash
 	$(call flow_run,$(1),scan_swap.tcl,4_1_scan)
 
 build/$(1)/4_2_gpl.hash: flow-always build/$(1)/4_1_scan.odb build/$(1)/1_synth.sdc $$(flow_inputs_$(1)) \
-		flow/scripts/global_place.tcl flow/scripts/pins_$(1).tcl
+		flow/scripts/global_place.tcl flow/scripts/pins_$(1).tcl $(wildcard flow/scripts/gpl_$(1).tcl)
 	$$(call flow_hash)
 
 build/$(1)/4_2_gpl.odb: build/$(1)/4_2_gpl.hash
 	$(call flow_run,$(1),global_place.tcl,4_2_gpl)
 
 build/$(1)/4_3_stitch.hash: flow-always build/$(1)/4_2_gpl.odb build/$(1)/1_synth.sdc $$(flow_inputs_$(1)) \
-		flow/scripts/scan_stitch.tcl
+		flow/scripts/scan_stitch.tcl $(wildcard flow/scripts/stitch_$(1).tcl)
 	$$(call flow_hash)
 
 build/$(1)/4_3_stitch.odb build/$(1)/scan_chains.tsv &: build/$(1)/4_3_stitch.hash
 	$(call flow_run,$(1),scan_stitch.tcl,4_3_stitch)
 
 build/$(1)/placed.hash: flow-always build/$(1)/4_3_stitch.odb build/$(1)/1_synth.sdc $$(flow_inputs_$(1)) \
-		flow/scripts/detail_place.tcl
+		flow/scripts/detail_place.tcl $(wildcard flow/scripts/place_$(1).tcl)
 	$$(call flow_hash)
 
 build/$(1)/placed.odb: build/$(1)/placed.hash
@@ -105,19 +106,58 @@ build/$(1)/reports/place.hash: flow-always build/$(1)/placed.odb build/$(1)/1_sy
 build/$(1)/reports/place_timing.rpt build/$(1)/reports/place_summary.rpt &: build/$(1)/reports/place.hash
 	$(call flow_run,$(1),report_place.tcl,4_5_report)
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+# Stages after placement also read the level's route.mk, where it has one, and time
+# both corners.
+flow_route_inputs_$(1) := $$(flow_inputs_$(1)) $(wildcard flow/$(1)/route.mk) flow/scripts/clock_arrivals.tcl
+
+build/$(1)/5_cts.hash: flow-always build/$(1)/placed.odb build/$(1)/1_synth.sdc $$(flow_route_inputs_$(1)) \
+		flow/scripts/clock_tree.tcl flow/scripts/clock_balance.tcl $(wildcard flow/scripts/cts_$(1).tcl)
+	$$(call flow_hash)
+
+build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
+	$(call flow_run,$(1),clock_tree.tcl,5_cts) FLOW_CORNERS='slow fast'
+
+build/$(1)/6_grt.hash: flow-always build/$(1)/5_cts.odb build/$(1)/1_synth.sdc $$(flow_route_inputs_$(1)) \
+		flow/scripts/global_route.tcl $(wildcard flow/scripts/grt_$(1).tcl)
+	$$(call flow_hash)
+
+build/$(1)/6_grt.odb: build/$(1)/6_grt.hash
+	$(call flow_run,$(1),global_route.tcl,6_grt) FLOW_CORNERS='slow fast'
+
+build/$(1)/7_route.hash: flow-always build/$(1)/6_grt.odb build/$(1)/1_synth.sdc $$(flow_route_inputs_$(1)) \
+		flow/scripts/detail_route.tcl $(wildcard flow/scripts/route_$(1).tcl)
+	$$(call flow_hash)
+
+build/$(1)/7_route.odb: build/$(1)/7_route.hash
+	$(call flow_run,$(1),detail_route.tcl,7_route)
+
+build/$(1)/final.hash: flow-always build/$(1)/7_route.odb build/$(1)/1_synth.sdc $$(flow_route_inputs_$(1)) \
+		flow/scripts/final.tcl $(wildcard flow/scripts/final_$(1).tcl)
+	$$(call flow_hash)
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.hash
+	$(call flow_run,$(1),final.tcl,8_final) FLOW_CORNERS='slow fast'
+
+build/$(1)/final.gds: build/$(1)/final.def flow/scripts/stream.tcl
+	$(call flow_run,$(1),stream.tcl,9_stream)
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/placed.odb build/$(1)/reports/place_timing.rpt
+cts-$(1): build/$(1)/5_cts.odb
+grt-$(1): build/$(1)/6_grt.odb
+route-$(1): build/$(1)/7_route.odb
+final-$(1): build/$(1)/final.odb build/$(1)/final.gds
 endef
 
-# Abstracts of a placed partition: the LEF, and a Liberty view for each corner written in
+# Abstracts of a routed partition: the LEF, and a Liberty view for each corner written in
 # a session of its own, because with several corners loaded every view gets the slow
 # clock-to-output.
 define flow_abstract
-build/$(1)/abstract.hash: flow-always build/$(1)/placed.odb build/$(1)/1_synth.sdc $$(flow_inputs_$(1)) \
-		flow/scripts/abstract.tcl
+build/$(1)/abstract.hash: flow-always build/$(1)/final.odb build/$(1)/final.spef build/$(1)/1_synth.sdc \
+		$$(flow_inputs_$(1)) flow/scripts/abstract.tcl flow/scripts/clock_arrivals.tcl
 	$$(call flow_hash)
 
 build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1)_fast.lib &: build/$(1)/abstract.hash
@@ -138,11 +178,18 @@ build/zrop/2_floorplan.hash: $(foreach partition,$(flow_partitions),build/$(part
 build/zrop/4_2_gpl.hash build/zrop/4_3_stitch.hash build/zrop/placed.hash build/zrop/reports/place.hash: \
 	$(foreach partition,$(flow_partitions),build/$(partition)/$(partition)_slow.lib)
 
-.PHONY: synth floorplan pdn place abstract
+# The top's stream takes in the partitions' own.
+build/zrop/final.gds: $(foreach partition,$(flow_partitions),build/$(partition)/final.gds)
+
+.PHONY: synth floorplan pdn place cts grt route final abstract
 synth: $(addprefix synth-,$(flow_levels))
 floorplan: $(addprefix floorplan-,$(flow_levels))
 pdn: $(addprefix pdn-,$(flow_levels))
 place: $(addprefix place-,$(flow_levels))
+cts: $(addprefix cts-,$(flow_levels))
+grt: $(addprefix grt-,$(flow_levels))
+route: $(addprefix route-,$(flow_levels))
+final: $(addprefix final-,$(flow_levels))
 abstract: $(addprefix abstract-,$(flow_partitions))
 
 ALL_TARGETS += place abstract

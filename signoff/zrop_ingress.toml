@@ -55,6 +55,11 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # SCAN
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every level has the same scan ports, and the ingress has no reset synchronizer or SRAM for scan_mode to bypass"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

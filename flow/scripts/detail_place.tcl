@@ -13,6 +13,8 @@ repair_design
 repair_tie_fanout -separation 1 [get_lib_pins -quiet */TIELOx1*/L]
 repair_tie_fanout -separation 1 [get_lib_pins -quiet */TIEHIx1*/H]
 
+level_hook place
+
 global_connect
 
 # LEGALIZE

@@ -16,18 +16,6 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
-# OUTLINE
-# The die is a 296 x 312 um rectangle. Its northeast quarter belongs to the
-# neighbouring cache, so nothing of ours is placed or routed there. The width follows the
-# first synthesis, which made the ingress 73 um wide at its utilization, so the north row
-# needs 146 um beside the quarter.
-set die_width 296.0
-set die_height 312.0
-set notch_x 148.0
-set notch_y 156.0
-set side_margin 0.432
-make_outline $die_width $die_height $side_margin
-
 # PARTITIONS
 set banks {}
 set ingress ""
@@ -48,20 +36,44 @@ set ingress_height [um [[$ingress getMaster] getHeight]]
 puts [format "PARTITIONS bank %.3f x %.3f um, ingress %.3f x %.3f um" \
   $bank_width $bank_height $ingress_width $ingress_height]
 
-# Banks 1 to 3 stand on the south street, bank 3 against the east edge and the hub to
-# their west. Bank 0 stands on the mid street against the neighbour's quarter, and the
-# ingress beside it, as far west as leaves a few rows at the west edge for the buffers
-# of the hit pins. Channels between partitions are too narrow for rows and carry only
-# wires. Every bank faces south in the same orientation.
+# STREETS AND CHANNELS
+# Banks 1 to 3 stand on the south street in one row, bank 3 against the east edge and
+# the hub to their west. The ingress and bank 0 stand on the mid street in the north
+# row, bank 0 against the neighbour's quarter. Channels between partitions carry only
+# wires, and the strip west of the ingress holds the buffers of the hit pins.
 set south_street 20.0
 set mid_street 12.0
-set channel 2.0
+set channel 0.864
 set widest_channel 12.0
 set edge_gap 2.16
+set side_margin 0.432
 set row_halo 1.0
 set hit_rows 2.16
+set hub_least 40.0
 
+# OUTLINE
+# The neighbour takes the northeast quarter, so the north row sets the width at twice
+# its own, and the south row sets the height at twice its own. Either is raised where
+# the other row needs more: the banks' row with the hub of the plan, or the north row's
+# height. Both are kept on a 0.864 um grid, so that the quarter's edges fall on the
+# 0.432 um grid of the sites and M5 tracks.
+proc on_half_grid {length} {
+  return [expr {ceil($length / 0.864 - 1e-6) * 0.864}]
+}
+set north_row [expr {$side_margin + $row_halo + $hit_rows + $ingress_width + $channel + $bank_width + $edge_gap}]
+set south_row [expr {$side_margin + $hub_least + 3 * $bank_width + 2 * $channel + $edge_gap}]
+set die_width [on_half_grid [expr {max(2 * $north_row, $south_row)}]]
 set south_y [snap_up $south_street 0.048]
+set bank_row_top [expr {$south_y + $bank_height}]
+set north_y [snap_up [expr {$bank_row_top + $mid_street}] 0.048]
+set north_row_top [expr {$north_y + max($bank_height, $ingress_height) + $edge_gap}]
+set die_height [on_half_grid [expr {max(2 * $bank_row_top, $north_row_top)}]]
+set notch_x [expr {$die_width / 2}]
+set notch_y [expr {$die_height / 2}]
+make_outline $die_width $die_height $side_margin
+puts [format "QUARTER x > %.3f, y > %.3f um" $notch_x $notch_y]
+
+# PLACEMENT
 set x [expr {$die_width - $edge_gap - $bank_width}]
 set placements {}
 foreach name [lreverse [lrange $bank_names 1 end]] {
@@ -70,26 +82,25 @@ foreach name [lreverse [lrange $bank_names 1 end]] {
   set hub_width [expr {$x - $channel - $side_margin}]
   set x [expr {$x - $channel - $bank_width}]
 }
-set north_y [snap_up [expr {$south_y + $bank_height + $mid_street}] 0.048]
 set bank0_x [expr {floor(($notch_x - $edge_gap - $bank_width) / 0.432) * 0.432}]
-set ingress_x [expr {min([snap_up [expr {$side_margin + $row_halo + $hit_rows}] 0.432], \
-  floor(($bank0_x - $channel - $ingress_width) / 0.432) * 0.432)}]
+set ingress_x [expr {floor(($bank0_x - $channel - $ingress_width) / 0.432) * 0.432}]
 set north_channel [expr {$bank0_x - $ingress_x - $ingress_width}]
+set bank_channel [expr {[lindex $placements 1] - [lindex $placements 4] - $bank_width}]
 set west_rows [expr {$ingress_x - $side_margin - $row_halo}]
 lappend placements [$ingress getName] $ingress_x $north_y [lindex $bank_names 0] $bank0_x $north_y
 
-if {$south_y + $bank_height > $notch_y} {
-  error [format "banks 1 to 3 reach y = %.2f, into the neighbour's quarter" [expr {$south_y + $bank_height}]]
+if {$bank_row_top > $notch_y} {
+  error [format "banks 1 to 3 reach y = %.2f, into the neighbour's quarter" $bank_row_top]
 }
-if {$west_rows < 1.0 || $north_channel > $widest_channel} {
-  error [format "the ingress (%.2f um) and bank 0 (%.2f um) leave %.2f um of rows west of the ingress and a %.2f um channel" \
-    $ingress_width $bank_width $west_rows $north_channel]
+if {$west_rows < 1.0 || max($north_channel, $bank_channel) > $widest_channel} {
+  error [format "%.2f um of rows west of the ingress, channels of %.2f and %.2f um" \
+    $west_rows $north_channel $bank_channel]
 }
-if {$north_y + max($bank_height, $ingress_height) > $die_height - $edge_gap} {
-  error [format "the north row reaches y = %.2f" [expr {$north_y + max($bank_height, $ingress_height)}]]
-}
-puts [format "STREETS south %.2f um, mid %.2f um, hub %.2f um, west of the ingress %.2f um, north channel %.2f um" \
-  $south_y [expr {$north_y - $south_y - $bank_height}] $hub_width $west_rows $north_channel]
+puts [format "STREETS south %.2f um, mid %.2f um, hub %.2f um, west of the ingress %.2f um" \
+  $south_y [expr {$north_y - $bank_row_top}] $hub_width $west_rows]
+puts [format "CHANNELS ingress to bank 0 %.2f um, between banks %.2f um, to the quarter %.2f um, north %.2f um" \
+  $north_channel $bank_channel [expr {$notch_x - $bank0_x - $bank_width}] \
+  [expr {$die_height - $north_y - max($bank_height, $ingress_height)}]]
 
 foreach {name x y} $placements {
   place_macro -macro_name $name -location [list $x $y] -orientation R0

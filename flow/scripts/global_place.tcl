@@ -11,6 +11,8 @@ global_placement -skip_io -density $density
 source flow/scripts/pins_$design.tcl
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+level_hook gpl
+
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
 global_connect

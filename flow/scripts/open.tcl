@@ -51,3 +51,12 @@ proc read_design {database} {
   set_layer_rc -layer M8 -resistance 8.4E-03
   set_layer_rc -layer M9 -resistance 8.9E-03
 }
+
+# A level can add its own steps to a generic stage in flow/scripts/STAGE_LEVEL.tcl.
+proc level_hook {stage} {
+  set hook flow/scripts/${stage}_$::env(DESIGN_NAME).tcl
+  if {[file exists $hook]} {
+    puts "HOOK $hook"
+    uplevel #0 [list source $hook]
+  }
+}

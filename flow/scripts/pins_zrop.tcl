@@ -30,7 +30,7 @@ foreach port [get_ports *] {
   set name [get_full_name $port]
   if {[regexp {^hit[0-3]_} $name]} {
     lappend hit_ports $name
-  } elseif {![string match {readout_data\[*} $name] && $name ni {VDD VSS}} {
+  } elseif {![string match {readout_data\[*} $name] && $name ni {VDD VSS clk_core}} {
     lappend hub_ports $name
   }
 }
@@ -45,3 +45,20 @@ for {set slice 0} {$slice < 4} {incr slice} {
   set region [expr {$slice == 0 ? $hub : [span [lindex $banks $slice] x]}]
   set_io_pin_constraint -region bottom:$region -pin_names $names
 }
+
+# CLOCK PIN
+# The core clock pin stands where the longest trunk run, along the south edge and up to
+# a partition clock pin, is shortest.
+set reach_east 0.0
+set reach_west -1e9
+foreach inst [concat $banks [list $ingress]] {
+  set box [[$inst findITerm clk_core] getBBox]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  set reach_east [expr {max($reach_east, $y + $x)}]
+  set reach_west [expr {max($reach_west, $y - $x)}]
+}
+set clock_x [expr {round(($reach_east - $reach_west) / 2 / 0.048) * 0.048}]
+place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0.042] -pin_size {0.024 0.084}
+puts [format "CLOCK PIN clk_core at x = %.3f um, %.1f um from the farthest partition clock pin" \
+  $clock_x [expr {$reach_east - $clock_x}]]

@@ -158,4 +158,6 @@ foreach chain $chains port_in $free_in port_out $free_out {
 }
 close $table
 
+level_hook stitch
+
 write_db $build/4_3_stitch.odb

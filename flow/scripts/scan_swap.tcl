@@ -51,4 +51,6 @@ foreach line [lsort $kept] {
   puts "  $line"
 }
 
+level_hook scan
+
 write_db $build/4_1_scan.odb

@@ -9,3 +9,5 @@ export FLOW_PLACE_DENSITY = 0.60
 
 # SCAN
 export FLOW_SCAN_CHAINS = clk_core:2
+
+include flow/zrop_bank/route.mk

@@ -1,0 +1,31 @@
+# SETTINGS
+signoff_levels := zrop_bank zrop_ingress zrop
+signoff_partitions := zrop_bank zrop_ingress
+signoff_threads := 4
+signoff_out := build/signoff
+
+.PHONY: signoff signoff-build signoff-runs
+
+# WHOLE RUN
+# Every level is rebuilt to GDS and judged by the sign-off command, then by the project's own
+# scripts. Every step runs, so that one failure does not hide another.
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory --keep-going signoff-runs own-signoff
+
+signoff-build:
+	$(MAKE) --no-print-directory -j 2 final abstract
+
+signoff-runs: $(addprefix signoff-run-,$(signoff_levels))
+
+# The top's IR drop takes each partition's power from that partition's own run, so the
+# partitions are judged first.
+signoff-run-zrop: $(addprefix signoff-run-,$(signoff_partitions))
+
+define signoff_level
+.PHONY: signoff-run-$(1)
+signoff-run-$(1):
+	signoff run signoff/$(1).toml -j $(signoff_threads) --out $(signoff_out)/$(1)-final
+endef
+
+$(foreach level,$(signoff_levels),$(eval $(call signoff_level,$(level))))
