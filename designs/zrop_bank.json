@@ -5,6 +5,7 @@
     "rtl/zrop_bank.sv",
     "rtl/zrop_bank_issue.sv",
     "rtl/zrop_bank_rmw.sv",
+    "rtl/zrop_check_start.sv",
     "rtl/zrop_clock_gate.sv",
     "rtl/zrop_conflict_queue.sv",
     "rtl/zrop_skid.sv",

@@ -2,6 +2,7 @@
   "top": "zrop_ingress",
   "files": [
     "rtl/zrop_pkg.sv",
+    "rtl/zrop_check_start.sv",
     "rtl/zrop_coalescer.sv",
     "rtl/zrop_ingress.sv",
     "rtl/zrop_rr_arbiter.sv",

@@ -485,7 +485,16 @@ module zrop
   assign scan_out[15:11] = '0;
 
   // CHECKS
-  slices_in_step: assert property (@(posedge clk_core) disable iff (!core_rst_n) (slice_valid == '0 || slice_valid == '1) && (slice_pop == '0 || slice_pop == '1));
-  returns_in_step: assert property (@(posedge clk_core) disable iff (!core_rst_n) bank_read_data_valid == '0 || bank_read_data_valid == '1);
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .checking (checking)
+  );
+
+  slices_in_step: assert property (@(posedge clk_core) disable iff (!checking) (slice_valid == '0 || slice_valid == '1) && (slice_pop == '0 || slice_pop == '1));
+  returns_in_step: assert property (@(posedge clk_core) disable iff (!checking) bank_read_data_valid == '0 || bank_read_data_valid == '1);
 
 endmodule

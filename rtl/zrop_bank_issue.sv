@@ -174,8 +174,18 @@ module zrop_bank_issue
 
   assign flight_index = {stage_index, issue_index};
 
+  // CHECKS
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk_core),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (checking) begin
       assert (!(read_valid_q && (head_valid || !queue_empty || issue_hit || |stage_hit)));
       assert (!(token_pop && drain_pending));
       for (int i = 0; i < 4; i++) begin

@@ -158,8 +158,17 @@ module zrop_bank_rmw
   assign read_data = write_key;
 
   // CHECKS
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk_core),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (checking) begin
       assert (!((issue_hit || issue_readout) && write_enable && issue_index == write_index));
     end
   end

@@ -525,13 +525,22 @@ module zrop_coalescer
   assign empty = ~|e1_valid & ~|slot_valid;
 
   // CHECKS
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_check_lane
-    merge_one_slot: assert property (@(posedge clk) disable iff (!rst_n) !e1_valid[lane] || (target[lane] & (target[lane] - 1'b1)) == '0);
-    allocate_free: assert property (@(posedge clk) disable iff (!rst_n) !allocate[lane] || $countones(candidate[lane] & ~slot_valid) == 1);
-    grant_head: assert property (@(posedge clk) disable iff (!rst_n) !head_grant[lane] || head_valid[lane]);
-    merge_same_sample: assert property (@(posedge clk) disable iff (!rst_n) sample_kept[lane]);
-    pending_live: assert property (@(posedge clk) disable iff (!rst_n) pending_valid[lane]);
-    pending_held: assert property (@(posedge clk) disable iff (!rst_n) (leaving & (pending | resolving)) == '0);
+    merge_one_slot: assert property (@(posedge clk) disable iff (!checking) !e1_valid[lane] || (target[lane] & (target[lane] - 1'b1)) == '0);
+    allocate_free: assert property (@(posedge clk) disable iff (!checking) !allocate[lane] || $countones(candidate[lane] & ~slot_valid) == 1);
+    grant_head: assert property (@(posedge clk) disable iff (!checking) !head_grant[lane] || head_valid[lane]);
+    merge_same_sample: assert property (@(posedge clk) disable iff (!checking) sample_kept[lane]);
+    pending_live: assert property (@(posedge clk) disable iff (!checking) pending_valid[lane]);
+    pending_held: assert property (@(posedge clk) disable iff (!checking) (leaving & (pending | resolving)) == '0);
   end
 
   always_comb begin
@@ -552,12 +561,12 @@ module zrop_coalescer
   end
 
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_check_slot
-    one_writer: assert property (@(posedge clk) disable iff (!rst_n) (writers[slot] & (writers[slot] - 1'b1)) == '0);
+    one_writer: assert property (@(posedge clk) disable iff (!checking) (writers[slot] & (writers[slot] - 1'b1)) == '0);
   end
 
-  fill_free: assert property (@(posedge clk) disable iff (!rst_n) (fill & (pending | resolving)) == '0);
-  leave_expected: assert property (@(posedge clk) disable iff (!rst_n) (leaving & ~may_leave) == '0);
-  window_count: assert property (@(posedge clk) disable iff (!rst_n) 32'(free_count) + $countones(pend_valid) + $countones(slot_valid) == ENTRIES);
-  order_total: assert property (@(posedge clk) disable iff (!rst_n) ordered == $countones(slot_valid));
+  fill_free: assert property (@(posedge clk) disable iff (!checking) (fill & (pending | resolving)) == '0);
+  leave_expected: assert property (@(posedge clk) disable iff (!checking) (leaving & ~may_leave) == '0);
+  window_count: assert property (@(posedge clk) disable iff (!checking) 32'(free_count) + $countones(pend_valid) + $countones(slot_valid) == ENTRIES);
+  order_total: assert property (@(posedge clk) disable iff (!checking) ordered == $countones(slot_valid));
 
 endmodule

@@ -156,6 +156,15 @@ module zrop_conflict_queue
   end
 
   // CHECKS
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk_core),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   logic [3:0]                    occupancy;
   logic [QUEUE_ENTRIES-1:0]      blocked;
 
@@ -171,7 +180,7 @@ module zrop_conflict_queue
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (checking) begin
       assert (ready == (entry_valid & ~blocked));
       assert (issue_valid == |ready);
       assert ((ready & (ready - 1'b1)) == '0);

@@ -65,7 +65,16 @@ module zrop_readout
   end
 
   // CHECKS
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !start || (!issuing && next_index == '0));
-  pop_has_credit: assert property (@(posedge clk) disable iff (!rst_n) !pop || outstanding != '0);
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  start_when_idle: assert property (@(posedge clk) disable iff (!checking) !start || (!issuing && next_index == '0));
+  pop_has_credit: assert property (@(posedge clk) disable iff (!checking) !pop || outstanding != '0);
 
 endmodule

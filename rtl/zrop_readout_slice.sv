@@ -90,6 +90,15 @@ module zrop_readout_slice
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(data_valid && count == COUNT_BITS'(DEPTH) && !pop));
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  no_overflow: assert property (@(posedge clk) disable iff (!checking) !(data_valid && count == COUNT_BITS'(DEPTH) && !pop));
 
 endmodule

@@ -42,7 +42,16 @@ module zrop_rr_arbiter #(
   end
 
   // CHECKS
-  grant_one: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
-  grant_requested: assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == '0);
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  grant_one: assert property (@(posedge clk) disable iff (!checking) (grant & (grant - 1'b1)) == '0);
+  grant_requested: assert property (@(posedge clk) disable iff (!checking) (grant & ~request) == '0);
 
 endmodule

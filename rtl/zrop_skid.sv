@@ -50,6 +50,15 @@ module zrop_skid #(
   end
 
   // CHECKS
-  spare_free_on_take: assert property (@(posedge clk) disable iff (!rst_n) !take || !spare_valid);
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  spare_free_on_take: assert property (@(posedge clk) disable iff (!checking) !take || !spare_valid);
 
 endmodule

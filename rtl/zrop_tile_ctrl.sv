@@ -104,8 +104,17 @@ module zrop_tile_ctrl
   end
 
   // CHECKS
-  drain_after_ends: assert property (@(posedge clk) disable iff (!rst_n) !drain_start || all_ended);
-  drain_done_once: assert property (@(posedge clk) disable iff (!rst_n) (drain_done & banks_drained) == '0);
-  open_apart_from_force: assert property (@(posedge clk) disable iff (!rst_n) !(tile_open && force_close));
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  drain_after_ends: assert property (@(posedge clk) disable iff (!checking) !drain_start || all_ended);
+  drain_done_once: assert property (@(posedge clk) disable iff (!checking) (drain_done & banks_drained) == '0);
+  open_apart_from_force: assert property (@(posedge clk) disable iff (!checking) !(tile_open && force_close));
 
 endmodule

@@ -65,8 +65,17 @@ module zrop_valid_array
   assign read_bit = valid_bits[read_index];
 
   // CHECKS
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk_core),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (checking) begin
       assert (!(clear && write));
     end
   end

@@ -92,6 +92,15 @@ module zrop_xbar
   end
 
   // CHECKS
-  drain_alone: assert property (@(posedge clk) disable iff (!rst_n) !drain || (head_grant == '0 && drain_ready));
+  logic checking;
+
+  // The state is unknown until the reset has acted, so the checks wait for it.
+  zrop_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  drain_alone: assert property (@(posedge clk) disable iff (!checking) !drain || (head_grant == '0 && drain_ready));
 
 endmodule
