@@ -84,7 +84,9 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - The readout buffer is split into four 64-bit slices, each in front of its bank with its ``readout_data``
        bits pinned below it. The south street is 20 um. The outline, then 240 x 312 um, is now about 296 x 312
        um for the larger ingress.
-     - First global route of the top, with its congestion map, recorded among the runs. Planned.
+     - First global route of the top, with its congestion map, recorded among the runs: no overflow on any
+       layer, and 284 nets on M4 and M6 at the south street's busiest cut in 546 usable tracks (passing, on the
+       placed partitions with a trial tree).
    * - DR-8
      - The skew budget left no room for OCV. It was 40 + 15 + 40 ps nominal, and 10% OCV on about 420 ps of
        unshared branches adds about 42 ps. A 40 ps SRAM clock lead also shrinks to about 18 ps at FF, while the

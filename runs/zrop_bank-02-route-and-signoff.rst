@@ -42,6 +42,16 @@ every run, on the synthesized netlist as much as on the final one, in an asserti
 ingress's RTL (``zrop_coalescer``, ``merge_same_sample``), so it does not come from the layout.
 ``record`` wants the first row of ``runs/signoff.csv``.
 
+The assertions that failed ``gatesim`` were disabled only by their module's reset, which is itself unknown
+until the reset pipeline has filled. Once the checks waited for the reset to hold for two edges (commit
+903be17), the same databases gave a whole run with every check passing, recorded in ``signoff.csv``::
+
+   PASS  gatesim      24 of 24 items passed, 415 s
+   SIGNOFF PASS zrop_bank-final: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The netlists came from the RTL before that commit. The change adds only flops that the checks read, which
+synthesis removes, and sign-off's ``equiv`` passed between the new RTL and both netlists.
+
 Unchecked: the DRC deck ran on 36 of the die's 98 windows, as it does by default.
 
 .. image:: img/zrop_bank.png

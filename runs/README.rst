@@ -1,0 +1,113 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is at SS for setup and at FF for hold, with
+5% OCV and the specification's uncertainty. Figures from a placed or unrouted database come from the flow's own
+reports, and those of the routed partitions from sign-off. Each record below gives the commands, the tool's
+lines and what went unchecked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synthesis at 12, 14 and 16 window entries
+     - all
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 106,873 cells at 14
+     - Cell count at synthesis
+   * - bank placement, commit c5e4cba
+     - ``zrop_bank``
+     - detailed placement
+     - +253.6
+     - 0
+     - --
+     - --
+     - --
+     - core 8,248 um2, 50.6%
+     - Placed timing at every level
+   * - ingress placement, commit c5e4cba, 16 entries
+     - ``zrop_ingress``
+     - detailed placement
+     - +128.5
+     - 0
+     - --
+     - --
+     - --
+     - core 11,206 um2, 45.0%
+     - Placed timing at every level
+   * - first global route of the top
+     - ``zrop``
+     - detailed route (trial tree)
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - 8.5% of tracks
+     - First global route of the top
+   * - top outline derived from the partitions
+     - ``zrop``
+     - detailed placement
+     - +87.6
+     - 0
+     - --
+     - --
+     - --
+     - 296.4 x 311.9 um, 51.9%
+     - Top outline from the partitions' sizes
+   * - bank clock tree, one gate for each queue entry
+     - ``zrop_bank``
+     - clock tree (trial RTL)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Bank clock tree with one gate for each queue entry
+   * - ``zrop_bank-final``
+     - ``zrop_bank``
+     - GDS, whole sign-off
+     - +218.1
+     - 0
+     - +10.0 (shift)
+     - 0
+     - 0
+     - core 8,248 um2, 53.9%
+     - Clock tree of the bank; Routed bank and its sign-off
+   * - ``zrop_ingress-final``
+     - ``zrop_ingress``
+     - GDS, whole sign-off
+     - +166.2
+     - 0
+     - +0.6 (shift)
+     - 0
+     - 0
+     - core 9,492 um2, 51.7%
+     - Routed ingress and its sign-off
+   * - top clock trunk
+     - ``zrop``
+     - clock tree, stopped at hold repair
+     - -1.8 before repair
+     - --
+     - -50.6 before repair
+     - --
+     - --
+     - --
+     - Top clock trunk
+
+The sign-off figures of the whole runs are kept in ``signoff.csv``, which the command writes with ``--record``.
