@@ -97,3 +97,35 @@ proc bound_scan_inputs {} {
   unset_case_analysis $ports
   set_input_delay -min 0 {*}[at_mean_arrival $::clock_port] $ports
 }
+
+# Tree buffers left without loads go, but for those whose names match a keep pattern.
+proc remove_unloaded_clock_buffers {{keep {}}} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match clkbuf* $name]} {
+        continue
+      }
+      set kept 0
+      foreach pattern $keep {
+        if {[string match $pattern $name]} {
+          set kept 1
+        }
+      }
+      if {$kept} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+      }
+    }
+  }
+}

@@ -133,23 +133,7 @@ for {set move 1} {$move <= 60} {incr move} {
 }
 
 # A tree buffer left without loads goes.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-    }
-  }
-}
+remove_unloaded_clock_buffers
 estimate_parasitics -placement
 report_clock_arrivals lifted
 

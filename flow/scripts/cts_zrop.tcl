@@ -151,23 +151,7 @@ foreach pin $partition_pins {
 }
 
 # Tree buffers that drove only partition pins go.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_trunk* [$inst getName]] || $inst eq $root_buffer} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-    }
-  }
-}
+remove_unloaded_clock_buffers [list clkbuf_trunk* [$root_buffer getName]]
 global_connect
 estimate_parasitics -placement
 
