@@ -3,6 +3,12 @@ export PLATFORM = asap7
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# CLOCK TREES
+# Every tree is built of SLVT buffers: at 200 ps they are about 15% faster than LVT, which
+# brings the bank's tree down to the plan's latency, and one Vt in every tree keeps the
+# trees' delays in step from corner to corner.
+export FLOW_CLOCK_VT = SL
+
 # SOURCES
 # Every level reads the whole RTL list of the top and elaborates its own module.
 export VERILOG_FILES = $(shell jq -r '.files[]' design.json)

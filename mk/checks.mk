@@ -17,7 +17,7 @@ checks_early_zrop := build/zrop/1_synth.v
 signoff-only: $(addprefix signoff-only-,$(checks_levels))
 
 signoff-only-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(checks_threads) --out $(checks_out)/only/$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(checks_threads) --out $(checks_out)/only/$*
 
 # EARLY CONSTRAINT RUNS
 early: $(addprefix early-,$(checks_levels))

@@ -1,5 +1,10 @@
 set clock_port clk_core
 
+# A clock-tree cell of the trees' one Vt: L (LVT) unless FLOW_CLOCK_VT names another.
+proc clock_cell {name} {
+  return ${name}_ASAP7_75t_[env_list FLOW_CLOCK_VT L]
+}
+
 # The latest (max) or earliest (min) rising clock arrival at a pin over all corners,
 # in seconds. Data arrivals at the same pin are skipped.
 proc clock_arrival {pin side} {

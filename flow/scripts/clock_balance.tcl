@@ -27,7 +27,7 @@ set port_term [$block findBTerm $clock_port]
 set port_box [lindex [[lindex [$port_term getBPins] 0] getBoxes] 0]
 set root_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
 set root_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
-insert_buffer -net [[$port_term getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_L \
+insert_buffer -net [[$port_term getNet] getName] -buffer_cell [clock_cell BUFx16f] \
   -location [list $root_x [expr {$root_y + 2.0}]] -buffer_name clkbuf_root -net_name clknet_root
 set root_buffer [[lindex [[$port_term getNet] getITerms] 0] getInst]
 
@@ -72,9 +72,9 @@ proc latest_below {cell arrivals} {
   return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
 }
 
-# A BUFx4 in front of one tree buffer adds about 26 ps at the slow corner.
-set step_buffer BUFx4_ASAP7_75t_L
-set step 26.0
+# A BUFx4 in front of one tree buffer adds about 22 ps at the slow corner (SLVT).
+set step_buffer [clock_cell BUFx4]
+set step 22.0
 set late_target [expr {1.05 * $::env(FLOW_CLOCK_LATENCY)}]
 set port_net [[$block findBTerm $clock_port] getNet]
 

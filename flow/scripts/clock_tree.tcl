@@ -21,10 +21,10 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == 
 }
 
 # TREE
-# Leaves of up to 30 flops within 50 um, buffered with LVT cells, the first Vt of the flow.
+# Leaves of up to 30 flops within 50 um, of buffers of the trees' one Vt (FLOW_CLOCK_VT).
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list [lmap size {4 8 12} {clock_cell BUFx$size}] \
+  -root_buf [clock_cell BUFx12] \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 \
@@ -100,7 +100,7 @@ foreach entry $sram_clock_pins {
   lassign $entry iterm pin
   dict lappend sram_pins_by_inst [[$iterm getInst] getName] $iterm $pin
 }
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer [clock_cell BUFx8]
 dict for {name pins} $sram_pins_by_inst {
   lassign [iterm_center [lindex $pins 0]] x y
   set nearest ""
@@ -146,7 +146,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 repair_timing -setup -setup_margin [env_list FLOW_SETUP_MARGIN 0] -repair_tns 100
-repair_timing -hold -hold_margin [env_list FLOW_HOLD_MARGIN 0] -max_buffer_percent 20
+repair_timing -hold -hold_margin [env_list FLOW_HOLD_MARGIN 0] -max_buffer_percent [env_list FLOW_HOLD_BUFFER_PERCENT 20]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -106,7 +106,7 @@ foreach iterm [$port_net getITerms] {
 set root_location [$root_buffer getLocation]
 set trunk_net [odb::dbNet_create $block clknet_trunk]
 $trunk_net setSigType CLOCK
-set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_trunk]
+set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [clock_cell BUFx16f]] clkbuf_trunk]
 $trunk_buffer setLocation [lindex $root_location 0] [expr {[lindex $root_location 1] + round(1.08 * $dbu)}]
 $trunk_buffer setPlacementStatus PLACED
 [$trunk_buffer findITerm A] connect $port_net
@@ -138,7 +138,7 @@ foreach pin $partition_pins {
     }
     set net [odb::dbNet_create $block clknet_trunk_${index}_$step]
     $net setSigType CLOCK
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_trunk_${index}_$step]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster [clock_cell BUFx8]] clkbuf_trunk_${index}_$step]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $driver_net
@@ -156,10 +156,9 @@ global_connect
 estimate_parasitics -placement
 
 # Stages of delay go in front of one pin, or in front of a whole side at the clock
-# port's net. They are LVT, as the trees' buffers are, and each adds about 18 ps at the
-# slow corner.
-set delay_buffer BUFx2_ASAP7_75t_L
-set stage_delay 18.0
+# port's net. They are of the trees' Vt, and each adds about 16 ps at the slow corner.
+set delay_buffer [clock_cell BUFx2]
+set stage_delay 16.0
 set delay_count 0
 proc delay_stage {load_pin x y} {
   global delay_buffer delay_count

@@ -31,7 +31,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent [env_list FLOW_HOLD_BUFFER_PERCENT 10]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
