@@ -3,7 +3,10 @@ flow_default_goal := $(.DEFAULT_GOAL)
 # SETTINGS
 flow_levels := zrop_bank zrop_ingress zrop
 flow_partitions := zrop_bank zrop_ingress
+# Four threads a partition, so that both run side by side; eight for the top, whose
+# detailed route is the longest stage and runs alone.
 flow_threads := 4
+flow_threads_zrop := 8
 
 # DFFHQx4 has no scan twin, so it joins the platform's own list.
 # The list goes on the ORFS command line because the platform overwrites it.
@@ -30,7 +33,7 @@ flow_orfs = mkdir -p build/flow-scratch && flock build/flow-scratch/slot-$(flow_
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
 	LOG_DIR=build/$(1)/logs REPORTS_DIR=build/$(1)/reports \
-	NUM_CORES=$(flow_threads) DONT_USE_CELLS='$(flow_dont_use)'
+	NUM_CORES=$(or $(flow_threads_$(1)),$(flow_threads)) DONT_USE_CELLS='$(flow_dont_use)'
 flow_run = $(call flow_orfs,$(1)) run RUN_SCRIPT=flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3)
 
 # A stage reruns when the content of its inputs changes, not their dates. Its hash file
