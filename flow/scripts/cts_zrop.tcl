@@ -171,14 +171,15 @@ set port_x [expr {double([lindex $root_location 0]) / $dbu}]
 set port_y [expr {double([lindex $root_location 1]) / $dbu}]
 
 # PARTITION PINS
-# A pin more than half a stage ahead of the latest gets a stage beside it, which
-# leaves the pins within half a stage of each other.
-for {set round 0} {$round < 6} {incr round} {
+# A pin more than three quarters of a stage ahead of the latest gets a stage beside it,
+# which leaves the pins within 12 ps of each other. With half a stage, a pin just over
+# the line came out later than the rest, and the others followed it up.
+for {set round 0} {$round < 12} {incr round} {
   lassign [report_trunk "pins $round"] pin_arrivals
   set latest [tcl::mathfunc::max {*}$pin_arrivals]
   set inserted 0
   foreach pin $partition_pins arrival $pin_arrivals {
-    if {$latest - $arrival > $stage_delay / 2} {
+    if {$latest - $arrival > 0.75 * $stage_delay} {
       set box [[sta::sta_to_db_pin $pin] getBBox]
       delay_stage $pin [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - 2.0}]
       incr inserted
@@ -202,7 +203,11 @@ for {set round 0} {$round < 20} {incr round} {
   delay_stage $head $port_x [expr {$port_y + 2.16}]
   estimate_parasitics -placement
 }
-report_trunk final
+lassign [report_trunk final] pin_arrivals
+set spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
+if {$spread > 15.0} {
+  puts [format "TRUNK WARNING: partition pins %.1f ps apart, over the plan's 15 ps" $spread]
+}
 puts "TRUNK $delay_count delay stages of $delay_buffer"
 
 # Hold before repair, for the record of the trunk.

@@ -58,7 +58,11 @@ foreach inst [concat $banks [list $ingress]] {
   set reach_east [expr {max($reach_east, $y + $x)}]
   set reach_west [expr {max($reach_west, $y - $x)}]
 }
-set clock_x [expr {round(($reach_east - $reach_west) / 2 / 0.048) * 0.048}]
+# The pin sits on an M5 track: one off the tracks left the router no path from it (DRT-0255).
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set clock_x [expr {($reach_east - $reach_west) / 2}]
+set clock_x [expr {(round(($clock_x * $dbu - $track_origin) / $track_step) * $track_step + $track_origin) / double($dbu)}]
 place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0.042] -pin_size {0.024 0.084}
 puts [format "CLOCK PIN clk_core at x = %.3f um, %.1f um from the farthest partition clock pin" \
   $clock_x [expr {$reach_east - $clock_x}]]
