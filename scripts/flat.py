@@ -136,12 +136,13 @@ def inputs(top, stage, folder, threads):
     if used:
         levels.update(final_inputs(used) if stage == "final" else placed_inputs(used, folder, threads))
     netlists = [str(levels[level][0]) for level in used + [top]]
+    # The top's parasitics are read first. Read after the partitions', they took the nets
+    # that cross a partition's edge from them, and 4,487 drivers were left unannotated.
     parasitics = {}
     for corner in ("SS", "FF"):
-        pairs = []
+        pairs = [".", str(levels[top][1][corner])]
         for instance, level in instances:
             pairs += [instance, str(levels[level][1][corner])]
-        pairs += [".", str(levels[top][1][corner])]
         parasitics[corner] = pairs
     if stage == "final":
         note = "extracted parasitics from each level's sign-off run, propagated clocks"
