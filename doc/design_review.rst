@@ -143,4 +143,5 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - Sign-off's IR check of the top takes each hardened partition's power from that partition's own sign-off
        run by default (its ``[power] macro_mw``, where the bank includes 8 x 3 mW of SRAM), so the top's grid
        carries the partitions' current.
-     - The top's ``ir`` check. Not yet run, so the case stays open until the top's IR figure exists.
+     - The top's ``ir`` check, with each bank at the 64.5 mW of its own run and the bumps as sources: 1.58% on VDD and 1.48% on VSS against
+       the top's 2%, 2.39% and 2.29% with the bank's own drop against 3% (passing, ``zrop-final``, *Routed top and its sign-off*).

@@ -1041,8 +1041,9 @@ partitions' current. The bumps are on a 45 um pitch for each rail, about 34 a ra
 
 Both levels use the same cell grid up to M6: rails on M1 and M2, and straps on M5 and M6 every 5.4 um. A
 partition's M6 straps are its supply pins, and the SRAMs' M4 supply bars are reached from the M5 straps above
-them. The top adds straps on M8 and M9 every 22.5 um, half the bump pitch, which cross the partitions' M6 pins
-and feed both levels.
+them. The top adds groups of straps on M8 and M9 every 22.5 um, half the bump pitch, with three 1.8 um M8 straps
+and four 1.8 um M9 straps a rail in each group. They cross the partitions' M6 pins and feed both levels. A single
+strap a rail on M9 dropped 8.5% from the bumps, and the kit allows no M9 strap wider than 2 um.
 
 SLVT cells are limited to 28% of the cells, and hold buffers to 10% of the cell area.
 

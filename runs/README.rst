@@ -109,5 +109,35 @@ lines and what went unchecked.
      - --
      - --
      - Top clock trunk
+   * - ``zrop_bank-final``, SLVT tree at 200 ps
+     - ``zrop_bank``
+     - GDS, whole sign-off
+     - +214.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - core 8,248 um2, 53.7%
+     - Partition clock trees of SLVT buffers, at 200 ps
+   * - ``zrop_ingress-final``, SLVT tree at 200 ps
+     - ``zrop_ingress``
+     - GDS, whole sign-off
+     - +168.6
+     - 0
+     - +4.4 (shift)
+     - 0
+     - 0
+     - core 9,492 um2, 51.4%
+     - Partition clock trees of SLVT buffers, at 200 ps
+   * - ``zrop-final``
+     - ``zrop``
+     - GDS with ECO, whole sign-off
+     - +49.0
+     - 0
+     - +0.5 (shift)
+     - 0
+     - 0
+     - core 84,457 um2, 55.4%
+     - Routed top and its sign-off
 
 The sign-off figures of the whole runs are kept in ``signoff.csv``, which the command writes with ``--record``.

@@ -11,10 +11,11 @@ The block is built for ASAP7 at 850 MHz (1.176 ns) in three levels: the top `zro
 times (issue stage, conflict queue, valid bits and a read-compare-write pipeline over eight `fakeregfile_128x64`
 SRAMs). About 107,000 cells and 32 SRAMs sit on an L-shaped outline whose northeast quarter is blocked.
 
-![The top's first global route: the ingress and bank 0 in the north row, banks 1 to 3 in the south row, the hub west of bank 1, the hatched quarter blocked, and M4 (blue) and M6 (orange) guides in the streets](runs/img/zrop-grt.png)
+![The routed top: the ingress and bank 0 in the north row, banks 1 to 3 in the south row, the hub west of bank 1 and the blocked quarter in white](runs/img/zrop.png)
 
-The picture is the top's first global route on the placed partitions (run record *First global route of the
-top*). The routed partitions are pictured in `runs/img/zrop_bank.png` and `runs/img/zrop_ingress.png`.
+The picture is the routed top with its partitions' layouts merged (run record *Routed top and its sign-off*). The
+top's first global route is pictured in `runs/img/zrop-grt.png`, and the partitions, from their earlier runs with
+LVT clock trees, in `runs/img/zrop_bank.png` and `runs/img/zrop_ingress.png`.
 
 The notes in `doc/` are the specification (*Saltation-ZROP specification*), the ports and registers
 (*Saltation-ZROP interface*), the partitions' port budgets and the design review with its tests. The run records
@@ -22,12 +23,13 @@ and their table are in `runs/`.
 
 ## Status
 
-The block is not signed off. Both partitions are routed to GDS, and each gives SIGNOFF PASS on its own
-(`zrop_bank-final`, `zrop_ingress-final`, recorded in `runs/signoff.csv`). The top was placed on the routed partitions'
-abstracts (before the ingress was rebuilt narrower, so it must be placed again on the current one), and its clock
-trunk reaches the five partition clock pins within 7 ps, but its clock-tree stage stops
-at hold repair at the fast corner (RSZ-0060), so the top has no routed database, GDS or whole sign-off run yet.
-Every open item stands in `signoff/pending` with its figure. The RTL is not frozen.
+The block is not signed off. Every level is routed to GDS and gives SIGNOFF PASS on its own (`zrop_bank-final`,
+`zrop_ingress-final` and `zrop-final`, recorded in `runs/signoff.csv`), and flat timing across the levels, the scan
+shift through all sixteen chains and the hold-buffer and SLVT targets pass. Two of the project's own checks fail
+and stand in `signoff/pending`: the skew of the whole tree, flat at SS with OCV, is 119.2 ps against 100 ps, and
+the street between bank 0 and bank 1 is 12.02 um against 12 um.
+
+The RTL is frozen at commit 903be17. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -37,23 +39,26 @@ they involve the SRAMs or the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk_core` | 850 MHz (1.176 ns) | setup +218 ps bank, +166 ps ingress at SS; top +87.6 ps at placement | `zrop_bank-final`, `zrop_ingress-final`, *Top outline from the partitions' sizes* |
-| Hold at FF, both modes | 0 ps | +10 ps bank, +0.6 ps ingress (shift); top not routed | `zrop_bank-final`, `zrop_ingress-final` |
+| Clock, `clk_core` | 850 MHz (1.176 ns) | setup +214.8 ps bank, +168.6 ps ingress, +49.0 ps top at SS; flat +39.1 ps | `zrop_bank-final`, `zrop_ingress-final`, `zrop-final`, `make flat-timing` |
+| Hold at FF, both modes | 0 ps | +12.5 ps bank, +4.4 ps ingress (shift), +0.5 ps top (shift); flat +0.5 ps (shift) | the same |
 | Throughput | 4,000 hits a kilocycle | 4,000 | `make sim`, workload run |
 | Uncontended latency | 13 cycles | 11 on all 16 port and bank pairs | `make latency` |
-| Cells | about 106,000 | 106,873 at synthesis | *Cell count at synthesis* |
-| Bank utilization | 54% within 2 points | 53.9% | `zrop_bank-final` |
-| Ingress utilization | 52% within 2 points | 51.7% | `zrop_ingress-final` |
-| Partition clock latency | 200 ps within 10 ps | 241 ps bank, 234 ps ingress (open) | `zrop_bank-final`, `zrop_ingress-final` |
-| SRAM clock pins ahead of the flops | 15 ps | -0.9 to 11.9 ps at SS | *Routed bank and its sign-off* |
-| Insertion delay and skew, flat | 595 ps, 100 ps | not measured, the top has no tree (open) | |
-| Partition pins of the top's trunk | within 15 ps | 6.9 ps at SS, before hold repair | *Top clock trunk* |
-| IR drop | 1% a partition, 2% top, 3% together | 0.81% bank, 0.22% ingress; top not run (open) | `zrop_bank-final`, `zrop_ingress-final` |
-| Hold buffers | under 10% of cell area | 7.9% bank, 5.1% ingress; flat figure open | *Routed bank and its sign-off* |
-| Plain channels | 12 um at most | 0.86 to 2.57 um | *Top outline from the partitions' sizes* |
-| DRC, LVS, routing | clean | clean at both partitions | `zrop_bank-final`, `zrop_ingress-final` |
+| Cells | about 106,000 | 106,873 at synthesis, 124,733 placed (flat) | *Cell count at synthesis*, `make own-checks` |
+| Bank utilization | 54% within 2 points | 53.7% | `zrop_bank-final` |
+| Ingress utilization | 52% within 2 points | 51.4% | `zrop_ingress-final` |
+| Partition clock latency | 200 ps within 10 ps | 193.5 ps bank, 198.1 ps ingress | `zrop_bank-final`, `zrop_ingress-final` |
+| SRAM clock pins ahead of the flops | 15 ps | -3.3 to 13.0 ps at SS | *Partition clock trees of SLVT buffers, at 200 ps* |
+| Insertion delay, flat | 595 ps | 418.4 ps | `make insertion-report` |
+| Skew, flat with OCV | 100 ps | 119.2 ps (open) | `make insertion-report` |
+| Partition pins of the top's trunk | within 15 ps | 10.7 ps at SS on placement estimates | *Routed top and its sign-off* |
+| IR drop | 1% a partition, 2% top, 3% together | 0.81% bank, 0.26% ingress, 1.58% top; 2.39% together | the three sign-off runs, `make own-checks` |
+| Hold buffers | under 10% of cell area | 6.6% flat | `make own-checks` |
+| SLVT cells | 28% at most | 13.0% flat | `make own-checks` |
+| Plain channels | 12 um at most | 12.02 um between bank 0 and bank 1 (open) | `make own-checks` |
+| DRC, LVS, routing | clean | clean at every level | the three sign-off runs |
+| Scan shift | every chain | 16 chains, 18,050 flops at the top | `make scan-shift` |
 | Mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, bank 28 and 19, ingress 29 and 19 | *Mutants and coverage* |
-| Coverage | 90% of lines and branches | 100% at every level | *Mutants and coverage* |
+| Coverage | 90% of lines and branches | 100% at every level | *Mutants and coverage*, CI |
 
 ## Tools
 
@@ -71,7 +76,7 @@ The project needs these installed tools, and uses them where they lie:
     make ci
 
 CI runs `.ci/run`, which installs the packages it needs and calls `make ci`. It runs, at each level, sign-off's
-lock, design, bench and mutants checks and `signoff run --early` (on the bank's placed database, and on the
+lock, design, bench, mutants and coverage checks and `signoff run --early` (on the bank's placed database, and on the
 synthesized netlists of the ingress and the top). It takes the bank partition through the flow to detailed
 placement, runs sign-off's placement, macro and grid checks on it, and holds it to the floorplan and scan targets
 with `scripts/check_floorplan.py`, which must also fail a bad floorplan. It also runs the own latency,
