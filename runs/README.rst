@@ -129,6 +129,16 @@ lines and what went unchecked.
      - 0
      - core 9,492 um2, 51.4%
      - Partition clock trees of SLVT buffers, at 200 ps
+   * - first routed top, ``zrop-final`` before the fixes
+     - ``zrop``
+     - GDS, whole sign-off (FAIL)
+     - +38.5
+     - 0
+     - -6.1 (shift)
+     - 0
+     - 301 (M6.W.2, M7.W.2)
+     - core 84,457 um2, 55.1%
+     - Routed top and its sign-off
    * - ``zrop-final``
      - ``zrop``
      - GDS with ECO, whole sign-off

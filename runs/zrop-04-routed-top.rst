@@ -85,7 +85,7 @@ and resized cells, and routes again only their nets. On the final run::
 Results
 -------
 
-``zrop-final`` gives SIGNOFF PASS (commit of this record, recorded in ``runs/signoff.csv``):
+``zrop-final``, built with the flow of commit 5729560, gives SIGNOFF PASS and is recorded in ``runs/signoff.csv``:
 
 =================================  ==========================================
 Figure                             ``zrop-final``
