@@ -68,3 +68,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_hits_per_kcycle"    # FIGURE hits_per_kcycle: hits accepted in 1,000 steady cycles of the workload
 min = 4000
+
+[[goal]]
+figure = "die_area_um2"             # the L's bounding box from the partitions, 12 um streets and the hub: 84,888 um2 at RTL freeze
+max = 85700

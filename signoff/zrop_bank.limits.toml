@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"             # the outline at 54% utilization: 61.344 x 135.0 um, 8,281 um2 at RTL freeze
+max = 8350
