@@ -157,5 +157,68 @@ In function mode ``scan_en``, ``scan_mode`` and ``scan_in`` are held low, and ``
 570 ps like every other output. In shift mode every port but ``scan_en`` and ``scan_mode`` gets
 3,200 ps.
 
-The sign-off configuration of each partition holds its constraints to these figures. Whether
-the two levels agree is seen only in flat timing.
+The partition SDCs (function and shift mode of ``zrop_bank`` and ``zrop_ingress``) carry exactly these
+figures, and they are the budgets that chip integration receives with the partitions. The sign-off
+configuration of each partition holds its constraints to them. Whether the two levels agree is seen
+only in flat timing.
+
+In flat timing
+--------------
+
+``make port-budgets`` opens the flat design of the routed levels, as flat timing does (every
+partition linked from its own netlist with its own extracted parasitics, propagated clocks, 5% OCV
+and the specification's uncertainty, the top's function-mode SDC), once at SS and once at FF. Every
+port bit of every partition instance is read at the edge of the partition, and the bits are grouped
+as in the tables above. Lanes of the ingress's hit ports and bank channels are kept apart.
+
+The edge is where the net that crosses it meets the partition's cells. That net belongs to the top,
+from its driver to every load, so an input is read at its loads inside the partition and an output at
+its driver inside the partition. Times count from the mean ``clk_core`` arrival at the instance's own
+registers (SRAM clock pins left out), which is the reference of the partition's SDC. At SS the means
+are 347.7 ps for ``u_bank0``, 369.7, 366.5 and 363.3 ps for ``u_bank1`` to ``u_bank3`` and 360.9 ps
+for ``u_ingress``.
+
+For setup, at SS:
+
+- The driving side (the top for an input, the partition for an output) uses the latest arrival at
+  the edge less the mean.
+- The receiving side uses the period plus the mean less the required time at the edge. That
+  includes its logic, the capture register's setup and clock offset and the 35 ps uncertainty.
+- The two add up to the period less the flat slack at the edge.
+
+The top's budget is the SDC delay, and the partition keeps the rest of the 1,176 ps period.
+
+For hold, at FF, each side has a margin that must not be negative, since both minimum delays are
+0 ps. The driving side's margin is the earliest arrival at the edge less the mean, and the receiving
+side's is the mean less the hold required time at the edge. The two add up to the flat hold slack.
+
+Every figure is the worst bit of its group, taken separately for each side, so a row's two sides may
+come from different bits. A group that the session cannot read (a port that is not found, a bit
+without a timed path, a leaf pin without figures) stops the check with ``PORT-BUDGETS FAIL``.
+``scan_en``, ``scan_mode`` and ``scan_in`` are constant in function mode and are listed as not
+timed. The top reads ``drain_start`` only in an assertion, so it has no load at the top and only
+its partition side is measured. The session must find that net without a load, or the check fails.
+``make port-budgets-bad`` adds a port name that the bank does not have to a group and must fail.
+
+.. include:: port_budgets_flat.rst
+
+What the table shows:
+
+- Every partition side is inside its budget. The largest uses are at the ingress's reset and tile
+  control inputs (431 ps of 606), its bank readies (408 ps of 606) and the banks' read data (380 ps
+  of 606).
+- The top is over its budget at the ingress's hit ports, with 518 to 544 ps against 510 for the
+  data and up to 548 ps against 540 for valid and ready. On the worst data path (``hit2_data[48]``
+  at SS) the top's 470 ps start from the late clock of its reference register, 21 ps after the
+  ingress's mean, and a hold buffer of 28 ps sits in front of the top's input buffer, which the
+  derivation above did not allow for.
+- The top is over its budget at bank 0's read data (576 ps against 570), which runs from the north
+  row to slice 0 in the hub, and at every ``scan_out`` (up to 788 ps). The top times scan_out
+  against its own 590 ps at the south edge, although it has no use in function mode.
+- For hold, the top's margin is below zero at the read data of every bank (down to -25.3 ps), at the
+  ingress's hit data (-13.5 ps) and valid (-1.0 ps), and at bank 0's ``drain_done`` and counters.
+  The partitions' own margins cover each of them, and no group's flat hold slack is below 8 ps.
+
+No flat slack is negative, so these overruns cost nothing in the flat design. They do mean that a
+partition signed off alone against its SDC does not prove the hop, and flat timing stays the
+check of the boundary.

@@ -8,8 +8,14 @@ build/zrop/reports/streets.rpt build/zrop/reports/guides_horizontal.txt &: build
 build/zrop/reports/guides.png: build/zrop/reports/guides_horizontal.txt flow/zrop/layout_image.py
 	klayout -zz -r flow/zrop/layout_image.py -rd guides=$< -rd image=$@
 
-build/zrop/reports/layout.png: build/zrop/final.gds flow/zrop/layout_image.py
-	klayout -zz -r flow/zrop/layout_image.py -rd layout=$< -rd image=$@
+# The floorplan picture draws every placed cell from the DEFs, with its size from the LEFs.
+image_defs := build/zrop/final.def build/zrop_bank/final.def build/zrop_ingress/final.def
+image_lefs := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef) \
+	build/zrop_bank/zrop_bank.lef build/zrop_ingress/zrop_ingress.lef
+
+build/zrop/reports/layout.png: $(image_defs) $(image_lefs) flow/zrop/layout_image.py
+	klayout -zz -r flow/zrop/layout_image.py -rd defs="$(image_defs)" -rd lefs="$(image_lefs)" -rd image=$@
 
 .PHONY: streets-zrop images-zrop
 streets-zrop: build/zrop/reports/streets.rpt

@@ -1,11 +1,10 @@
-# Renders the top's layout from a DEF or GDS, or a map of global-route guides. Run as:
-#   klayout -zz -r flow/zrop/layout_image.py -rd layout=FILE -rd image=PNG [-rd lefs="A.lef B.lef"]
+# Renders the top's floorplan as placed, or a map of global-route guides. Run as:
+#   klayout -zz -r flow/zrop/layout_image.py -rd defs="TOP.def PARTITION.def ..." -rd lefs="A.lef ..." -rd image=PNG
 #   klayout -zz -r flow/zrop/layout_image.py -rd guides=FILE -rd image=PNG
-import os
+import re
 
 import pya
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 image_file = image
 guide_file = globals().get("guides", "")
 view = pya.LayoutView()
@@ -48,36 +47,173 @@ if guide_file:
             else:
                 top.shapes(layers[fields[0]]).insert(box)
 else:
-    # LAYOUT
-    technology = pya.Technology()
-    technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
-    options = technology.load_layout_options
-    options.lefdef_config.lef_files = globals().get("lefs", "").split()
-    options.lefdef_config.read_lef_with_def = False
-    view.load_layout(layout, options, False)
+    # FLOORPLAN
+    # Every placed cell is drawn as its LEF box, coloured by where it sits: the partitions' own
+    # cells and SRAMs, the S2 stations and the rest of the top. Fill, decap and taps are left out.
+    # The SRAMs ship no layout, so the merged GDS would show them empty.
+    sizes = {}
+    skipped = set()
+    blocks = set()
+    for lef in lefs.split():
+        with open(lef) as text:
+            macro = None
+            for line in text:
+                fields = line.split()
+                if fields[:1] == ["MACRO"]:
+                    macro = fields[1]
+                elif macro and fields[:1] == ["SIZE"]:
+                    sizes[macro] = (float(fields[1]), float(fields[3]))
+                elif macro and fields[:2] == ["CLASS", "CORE"] and fields[2:3] in (["SPACER"], ["WELLTAP"]):
+                    skipped.add(macro)
+                elif macro and fields[:2] == ["CLASS", "BLOCK"]:
+                    blocks.add(macro)
 
-    # Metals only, each in a colour of its own, the upper ones on top and half transparent.
-    view.clear_layers()
-    metals = [(20, 0xB0B0B0), (30, 0x60A060), (40, 0x4070D0), (50, 0xD0A020), (60, 0xC05050),
-              (70, 0x9050C0), (80, 0x80C0C0), (90, 0xA0A0A0)]
-    for number, color in metals:
-        properties = pya.LayerPropertiesNode()
-        properties.source = "%d/0" % number
-        properties.fill_color = color
-        properties.frame_color = color
-        properties.dither_pattern = 1 if number < 80 else 2
-        view.insert_layer(view.end_layers(), properties)
-    for number in (100, 235):
-        properties = pya.LayerPropertiesNode()
-        properties.source = "%d/0" % number
-        properties.frame_color = 0x000000
-        properties.dither_pattern = 1
-        properties.transparent = True
-        view.insert_layer(view.end_layers(), properties)
+    orientations = {"N": pya.DTrans.R0, "S": pya.DTrans.R180, "W": pya.DTrans.R90, "E": pya.DTrans.R270,
+                    "FN": pya.DTrans.M90, "FS": pya.DTrans.M0, "FW": pya.DTrans.M45, "FE": pya.DTrans.M135}
+    component = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.S)
+
+    def placement(master, x, y, orientation):
+        width, height = sizes[master]
+        turn = pya.DTrans(orientations[orientation])
+        frame = turn * pya.DBox(0, 0, width, height)
+        return pya.DTrans(x - frame.left, y - frame.bottom) * turn
+
+    designs = {}
+    top_name = None
+    for def_file in defs.split():
+        with open(def_file) as text:
+            content = text.read()
+        design = re.search(r"^DESIGN\s+(\S+)", content, re.M)[1]
+        top_name = top_name or design
+        units = float(re.search(r"^UNITS DISTANCE MICRONS\s+(\d+)", content, re.M)[1])
+        die = re.search(r"^DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)", content, re.M).groups()
+        section = content[content.index("\nCOMPONENTS"):content.index("\nEND COMPONENTS")]
+        cells = []
+        for entry in section.split(";")[1:]:
+            match = component.search(entry)
+            if match and match[2] not in skipped:
+                x, y = int(match[3]) / units, int(match[4]) / units
+                cells.append((match[1], match[2], placement(match[2], x, y, match[5])))
+        blockages = re.findall(r"PLACEMENT\s+RECT\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+)\s+(\d+)", content)
+        designs[design] = {"die": pya.DBox(*(float(value) / units for value in die)), "cells": cells,
+                           "blockages": [pya.DBox(*(float(value) / units for value in box)) for box in blockages]}
+    top_design = designs[top_name]
+
+    layout = pya.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("zrop")
+    view.show_layout(layout, False)
+    layers = {
+        "die": add_layer(layout, 1, 0xF4EFE2, 0, "top area and streets"),
+        "quarter": add_layer(layout, 2, 0x808080, 5, "blocked quarter"),
+        "legend": add_layer(layout, 11, 0xFFFFFF, 0, "legend"),
+        "street key": add_layer(layout, 12, 0xF4EFE2, 0, "legend, top area"),
+        "partition": add_layer(layout, 3, 0xDCE6F5, 0, "partitions"),
+        "cell": add_layer(layout, 4, 0x5878B8, 0, "partition cells"),
+        "sram": add_layer(layout, 5, 0x8E3FA8, 0, "SRAMs"),
+        "hub": add_layer(layout, 6, 0x2F9A48, 0, "hub and top cells"),
+        "station": add_layer(layout, 7, 0xE06A10, 0, "S2 stations"),
+        "frame": add_layer(layout, 8, 0x202020, 1, "outlines"),
+        "plate": add_layer(layout, 10, 0xFFFFFF, 0, "label plates"),
+        "label": add_layer(layout, 9, 0x000000, 1, "names"),
+    }
+    shapes = {name: top.shapes(layer) for name, layer in layers.items()}
+    text_size = 3.6
+
+    def outline(box, layer="frame"):
+        shapes[layer].insert(pya.DPath([box.p1, pya.DPoint(box.right, box.bottom), box.p2,
+                                        pya.DPoint(box.left, box.top), box.p1], 0.4))
+
+    def write(text, point, align):
+        shape = pya.DText(text, pya.DTrans(point), text_size, 2)
+        shape.halign = align
+        shape.valign = pya.VAlign.VAlignCenter
+        shapes["label"].insert(shape)
+
+    # Each name sits on a white plate sized from its length, so it reads over the cells.
+    def label(text, point):
+        width = 0.62 * text_size * len(text)
+        box = pya.DBox(point.x - width / 2 - 0.8, point.y - text_size / 2 - 0.8,
+                       point.x + width / 2 + 0.8, point.y + text_size / 2 + 0.8)
+        shapes["plate"].insert(box)
+        outline(box, "plate")
+        write(text, point, pya.HAlign.HAlignCenter)
+
+    def middle(points):
+        xs = sorted(point.x for point in points)
+        ys = sorted(point.y for point in points)
+        return pya.DPoint(xs[len(xs) // 2], ys[len(ys) // 2])
+
+    die = top_design["die"]
+    shapes["die"].insert(die)
+    outline(die)
+    for box in top_design["blockages"]:
+        shapes["quarter"].insert(box)
+        outline(box)
+
+    # Stations keep their hierarchy in the top's netlist, so their cells carry u_s1 (hub)
+    # or u_s2 (street) in the name.
+    partitions = {}
+    stations = {}
+    hub = []
+    for name, master, place in top_design["cells"]:
+        box = place * pya.DBox(0, 0, *sizes[master])
+        if master in designs:
+            partitions[name] = box
+            shapes["partition"].insert(box)
+            for _, inner_master, inner_place in designs[master]["cells"]:
+                inner_box = (place * inner_place) * pya.DBox(0, 0, *sizes[inner_master])
+                if inner_master in blocks:
+                    shapes["sram"].insert(inner_box)
+                    outline(inner_box)
+                else:
+                    shapes["cell"].insert(inner_box)
+            outline(box)
+        elif ".u_s2/" in name:
+            shapes["station"].insert(box)
+            channel = re.search(r"g_channel\\?\[(\d+)\\?\]", name)[1]
+            stations.setdefault(channel, []).append(box.center())
+        else:
+            shapes["hub"].insert(box)
+            if ".u_s1/" in name:
+                hub.append(box.center())
+
+    # NAMES
+    for name, box in partitions.items():
+        label(name, box.center())
+    for channel, points in sorted(stations.items()):
+        label("S2 " + channel, middle(points))
+    label("hub", middle(hub))
+    south = min(box.bottom for box in partitions.values())
+    label("south street", pya.DPoint(die.center().x + 40, (die.bottom + south) / 2))
+    north = min(box.bottom for box in partitions.values() if box.bottom > die.center().y - 20)
+    mid_bottom = max(box.top for box in partitions.values() if box.top < north)
+    label("mid street", pya.DPoint(die.center().x - 18, (mid_bottom + north) / 2))
+
+    # LEGEND
+    # In the blocked quarter, which holds nothing of ours.
+    quarter = top_design["blockages"][0]
+    legend = [("partition", "partition area"), ("cell", "partition cells"), ("sram", "SRAM, LEF outline"),
+              ("station", "S2 stations"), ("hub", "hub and other top cells"), ("street key", "top area and streets")]
+    left = quarter.left + 12
+    row_top = quarter.top - 14
+    plate = pya.DBox(left - 6, row_top - 10 * len(legend) - 14, left + 86, row_top + 10)
+    shapes["legend"].insert(plate)
+    outline(plate)
+    write(top_name + "-final, placed cells", pya.DPoint(left, row_top), pya.HAlign.HAlignLeft)
+    for index, (layer, text) in enumerate(legend):
+        y = row_top - 10 * (index + 1) - 2
+        swatch = pya.DBox(left, y - 3, left + 8, y + 3)
+        shapes[layer].insert(swatch)
+        outline(swatch)
+        write(text, pya.DPoint(left + 12, y), pya.HAlign.HAlignLeft)
+    label("blocked quarter", pya.DPoint(quarter.center().x, quarter.bottom + 20))
 
 # IMAGE
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("apply-text-trans", "true")
+view.set_config("text-color", "#000000")
 view.max_hier()
 view.zoom_fit()
 view.save_image(image_file, 760, 800)
