@@ -141,7 +141,10 @@ build/$(1)/final.hash: flow-always build/$(1)/7_route.odb build/$(1)/1_synth.sdc
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.hash
 	$(call flow_run,$(1),final.tcl,8_final) FLOW_CORNERS='slow fast'
 
-build/$(1)/final.gds: build/$(1)/final.def flow/scripts/stream.tcl
+build/$(1)/9_stream.hash: flow-always build/$(1)/final.def $$(flow_inputs_$(1)) flow/scripts/stream.tcl
+	$$(call flow_hash)
+
+build/$(1)/final.gds: build/$(1)/9_stream.hash
 	$(call flow_run,$(1),stream.tcl,9_stream)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
@@ -182,7 +185,7 @@ build/zrop/4_2_gpl.hash build/zrop/4_3_stitch.hash build/zrop/placed.hash build/
 	$(foreach partition,$(flow_partitions),build/$(partition)/$(partition)_slow.lib)
 
 # The top's stream takes in the partitions' own.
-build/zrop/final.gds: $(foreach partition,$(flow_partitions),build/$(partition)/final.gds)
+build/zrop/9_stream.hash: $(foreach partition,$(flow_partitions),build/$(partition)/final.gds)
 
 .PHONY: synth floorplan pdn place cts grt route final abstract
 synth: $(addprefix synth-,$(flow_levels))

@@ -1,0 +1,3 @@
+set design $::env(DESIGN_NAME)
+read_db build/$design/final.odb
+write_verilog -include_pwr_gnd $::env(HANDOFF_DIR)/$design.lvs.v

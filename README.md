@@ -91,6 +91,7 @@ four-state reset and reset-edge simulations with their bad cases.
 | `make model` | the two Murphi models in `model/murphi/`, with their seeded faults |
 | `make latency`, `make reset-x`, `make reset-edge` | own simulations: uncontended latency, four-state reset state, reset assertion at a clock edge; each has a `-bad` target that must fail |
 | `make place`, `make final`, `make abstract` | the flow through placement, to GDS, and the partitions' abstracts |
+| `make handoff` | each level's views for use outside the project, from its routed database, in `build/handoff/LEVEL/` with a manifest |
 | `make signoff` | rebuilds every level to GDS, runs `signoff` on each and the own scripts; takes hours, outside CI |
 | `make own-signoff`, `make own-checks-all-bad` | the own scan shift, flat timing, insertion-delay and target checks, and their bad cases |
 
