@@ -50,3 +50,63 @@ foreach {check side} {setup max hold min} {
     puts "FLAT path $check $slack $from $to"
   }
 }
+
+# PATHS ACROSS PARTITION BOUNDARIES
+# Paths start at a cell, never at a chip port, because the port paths are bound by the port
+# delays and would crowd out every path between a partition and the top. Three paths to each
+# endpoint are searched, so that one returning to its own partition does not hide the others.
+set partitions {}
+foreach {instance spef} $::env(FLAT_PARASITICS) {
+  if {$instance ne "."} {
+    lappend partitions $instance
+  }
+}
+set boundary {}
+set cells {}
+foreach cell [get_cells *] {
+  if {[get_full_name $cell] ni $partitions} {
+    lappend cells $cell
+  }
+}
+foreach instance $partitions {
+  set boundary [concat $boundary [get_pins $instance/*]]
+  set cells [concat $cells [get_cells $instance/*]]
+}
+
+proc owner {name partitions} {
+  if {[string first / $name] < 0} {
+    return port
+  }
+  set head [lindex [split $name /] 0]
+  return [expr {$head in $partitions ? $head : "top"}]
+}
+
+set check $::env(FLAT_CROSSING)
+set found {}
+if {[llength $partitions]} {
+  set found [find_timing_paths -from $cells -through $boundary -path_delay [dict get {setup max hold min} $check] \
+    -group_path_count 200 -endpoint_path_count 3 -unique_paths_to_endpoint -sort_by_slack]
+}
+set kept {}
+set ends {}
+foreach path $found {
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  set from_owner [owner $from $partitions]
+  set to_owner [owner $to $partitions]
+  if {$from_owner eq $to_owner || $to_owner eq "port" || $to in $ends} {
+    continue
+  }
+  lappend ends $to
+  lappend kept $path
+  puts "FLAT crossing $check [format %.1f [get_property $path slack]] $from_owner $to_owner $from $to"
+  if {[llength $kept] == 5} {
+    break
+  }
+}
+puts "FLAT crossing $check done [llength $kept] of [llength $found]"
+sta::redirect_file_begin $::env(FLAT_REPORT).crossing.rpt
+if {[llength $kept]} {
+  sta::report_path_ends $kept
+}
+sta::redirect_file_end

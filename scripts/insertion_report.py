@@ -16,6 +16,7 @@ SRAM = "fakeregfile_128x64"
 SRAM_CLOCKS = ("rclk", "wclk")
 UNTRACED_INPUTS = ("clk_core", "clk_ring", "scan_en", "scan_mode")
 WORST_PINS = 3
+EXCERPT_HEADS = (f"{CLOCK} flat", "insertion at the interfaces", "INSERTION")
 
 
 class Failed(Exception):
@@ -256,22 +257,50 @@ def worst_skew(sinks, arrivals):
 
 
 # TABLES
-def table(title, rows):
-    print(f"\n{title}")
-    print(f"  {'group':32} {'pins':>6} {'min':>8} {'mean':>8} {'max':>8}  latest and earliest pins")
+def table(say, title, rows):
+    say()
+    say(title)
+    say(f"  {'group':32} {'pins':>6} {'min':>8} {'mean':>8} {'max':>8}  latest and earliest pins")
     for group, pins, arrivals in rows:
         if not pins:
-            print(f"  {group:32} {0:6}   none found")
+            say(f"  {group:32} {0:6}   none found")
             continue
         earliest = sorted(pins, key=lambda pin: arrivals[pin][0])
         latest = sorted(pins, key=lambda pin: -arrivals[pin][1])
         mean = sum((arrivals[pin][0] + arrivals[pin][1]) / 2 for pin in pins) / len(pins)
-        print(f"  {group:32} {len(pins):6} {arrivals[earliest[0]][0]:8.1f} {mean:8.1f} {arrivals[latest[0]][1]:8.1f}  "
-              f"late {latest[0]} {arrivals[latest[0]][1]:.1f}")
+        say(f"  {group:32} {len(pins):6} {arrivals[earliest[0]][0]:8.1f} {mean:8.1f} {arrivals[latest[0]][1]:8.1f}  "
+            f"late {latest[0]} {arrivals[latest[0]][1]:.1f}")
         for pin in latest[1:WORST_PINS]:
-            print(f"  {'':32} {'':6} {'':8} {'':8} {'':8}  late {pin} {arrivals[pin][1]:.1f}")
+            say(f"  {'':32} {'':6} {'':8} {'':8} {'':8}  late {pin} {arrivals[pin][1]:.1f}")
         for pin in earliest[:WORST_PINS]:
-            print(f"  {'':32} {'':6} {'':8} {'':8} {'':8}  early {pin} {arrivals[pin][0]:.1f}")
+            say(f"  {'':32} {'':6} {'':8} {'':8} {'':8}  early {pin} {arrivals[pin][0]:.1f}")
+
+
+def interfaces(say, rows, core, arrivals):
+    """One line a group of port registers or SRAM clock pins, then the insertion and skew over all of them."""
+    say()
+    say(f"insertion at the interfaces, {CLOCK} at SS with 5% OCV (ps; limits {INSERTION_LIMIT_PS:g} ps insertion, "
+        f"{SKEW_LIMIT_PS:g} ps skew)")
+    say(f"  {'instance':10} {'group':28} {'pins':>6} {'earliest':>9} {'mean':>9} {'latest':>9}")
+    every = set()
+    for owner, group, pins in rows:
+        if not pins:
+            say(f"  {owner:10} {group:28} {0:6}  none found")
+            continue
+        every.update(pins)
+        mean = sum((arrivals[pin][0] + arrivals[pin][1]) / 2 for pin in pins) / len(pins)
+        say(f"  {owner:10} {group:28} {len(pins):6} {min(arrivals[pin][0] for pin in pins):9.1f} {mean:9.1f} "
+            f"{max(arrivals[pin][1] for pin in pins):9.1f}")
+    if len(every) < 2:
+        say("  fewer than two pins, so no skew")
+        return
+    late_pin = max(every, key=lambda pin: arrivals[pin][1])
+    skew, skew_late, skew_early, common = worst_skew({pin: core[pin] for pin in every}, arrivals)
+    side = {True: "within", False: "over"}
+    say(f"  over these {len(every)} pins: latest {arrivals[late_pin][1]:.1f} ps at {late_pin}, "
+        f"{side[arrivals[late_pin][1] <= INSERTION_LIMIT_PS]} the {INSERTION_LIMIT_PS:g} ps limit")
+    say(f"  over these {len(every)} pins: skew {skew:.1f} ps, {skew_late} late against {skew_early} early, "
+        f"common path to {common}, {side[skew <= SKEW_LIMIT_PS]} the {SKEW_LIMIT_PS:g} ps limit")
 
 
 def main():
@@ -281,10 +310,35 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", default=None)
     parser.add_argument("--case", help="Tcl read after the constraints, for a bad case")
+    parser.add_argument("--excerpt", help="write this file from the summary in --out of an earlier run, and run nothing")
     args = parser.parse_args()
-    stage = args.stage or flat.latest_stage(args.top)
     folder = Path(args.out or f"build/own-checks/insertion/{args.top}")
+
+    # EXCERPT
+    if args.excerpt:
+        try:
+            text = flat.excerpt(folder / "summary.txt", "insertion-report", EXCERPT_HEADS,
+                                f"python3 scripts/insertion_report.py --excerpt {args.excerpt}")
+        except flat.Failed as error:
+            print(f"INSERTION FAIL excerpt: {error}")
+            sys.exit(1)
+        Path(args.excerpt).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.excerpt).write_text(text)
+        print(f"wrote {args.excerpt} from {folder / 'summary.txt'}")
+        return
+
+    stage = args.stage or flat.latest_stage(args.top)
     folder.mkdir(parents=True, exist_ok=True)
+    run = flat.run_line("insertion-report", args.case)
+    lines = []
+
+    def say(line=""):
+        print(line)
+        lines.append(line)
+
+    def finish(code):
+        (folder / "summary.txt").write_text(f"run: {run}\n\n" + "\n".join(lines) + "\n")
+        sys.exit(code)
 
     try:
         if stage != "final":
@@ -316,8 +370,8 @@ def main():
                             args.case)
         arrivals = read_arrivals(text, wanted)
     except (Failed, flat.Failed, netlist.NetlistError, cell_models.ModelError) as error:
-        print(f"INSERTION FAIL {args.top}: {error}")
-        sys.exit(1)
+        say(f"INSERTION FAIL {args.top}: {error}")
+        finish(1)
 
     # FIGURES
     late_pin = max(core, key=lambda pin: arrivals[pin][1])
@@ -325,15 +379,26 @@ def main():
     skew, skew_late, skew_early, common = worst_skew(core, arrivals)
     middle = {pin: (arrivals[pin][0] + arrivals[pin][1]) / 2 for pin in core}
     registers = sum(1 for sink in core.values() if sink[1] == "register")
-    print(f"{CLOCK} flat at SS with 5% OCV ({design_inputs['note']}): {registers} register clock pins and "
-          f"{len(core) - registers} SRAM clock pins")
-    print(f"  insertion delay {insertion:.1f} ps at {late_pin}, limit {INSERTION_LIMIT_PS:g} ps")
-    print(f"  skew {skew:.1f} ps, {skew_late} late against {skew_early} early, common path to {common}; "
-          f"limit {SKEW_LIMIT_PS:g} ps")
-    print(f"  skew without OCV {max(middle.values()) - min(middle.values()):.1f} ps")
+    say(f"{CLOCK} flat at SS with 5% OCV ({design_inputs['note']}): {registers} register clock pins and "
+        f"{len(core) - registers} SRAM clock pins")
+    say(f"  insertion delay {insertion:.1f} ps at {late_pin}, limit {INSERTION_LIMIT_PS:g} ps")
+    say(f"  skew {skew:.1f} ps, {skew_late} late against {skew_early} early, common path to {common}; "
+        f"limit {SKEW_LIMIT_PS:g} ps")
+    say(f"  skew without OCV {max(middle.values()) - min(middle.values()):.1f} ps")
+
+    # INTERFACES
+    owners = sorted(design.instances) + ["top"]
+    rows = []
+    for owner in owners:
+        for group, pins in groups[owner].items():
+            rows.append((owner, group, sorted(pin for pin in pins if pin in core)))
+        srams = [pin for pin, sink in core.items() if sink[0] == owner and sink[1] == "sram"]
+        if srams:
+            for clock in SRAM_CLOCKS:
+                rows.append((owner, f"SRAM {clock}", sorted(pin for pin in srams if pin.endswith(f"/{clock}"))))
+    interfaces(say, rows, core, arrivals)
 
     # TABLES
-    owners = sorted(design.instances) + ["top"]
     for owner in owners:
         mine = [pin for pin, sink in core.items() if sink[0] == owner]
         rows = [(group, sorted(pin for pin in pins if pin in core), arrivals) for group, pins in groups[owner].items()]
@@ -341,15 +406,16 @@ def main():
         if srams:
             rows.append(("SRAM clock pins", srams, arrivals))
         rows.append(("every sink", mine, arrivals))
-        table(f"{owner} (ps, earliest early, mean, latest late arrival)", rows)
+        table(say, f"{owner} (ps, earliest early, mean, latest late arrival)", rows)
 
-    print()
+    say()
     verdicts = [("insertion", insertion <= INSERTION_LIMIT_PS), ("skew", skew <= SKEW_LIMIT_PS)]
     failed = [name for name, passed in verdicts if not passed]
     if failed:
-        print(f"INSERTION FAIL {args.top}: {' and '.join(failed)} over the limit")
-        sys.exit(1)
-    print(f"INSERTION PASS {args.top}: insertion {insertion:.1f} ps, skew {skew:.1f} ps")
+        say(f"INSERTION FAIL {args.top}: {' and '.join(failed)} over the limit")
+        finish(1)
+    say(f"INSERTION PASS {args.top}: insertion {insertion:.1f} ps, skew {skew:.1f} ps")
+    finish(0)
 
 
 if __name__ == "__main__":
