@@ -18,3 +18,34 @@ cell-breakdown-bad:
 	@grep -q '^BREAKDOWN error: .* match no class' $(reports_dir)/cell_breakdown_bad.log || \
 	  { echo "cell_breakdown.py did not fail for the unclassified cells"; exit 1; }
 	@echo "cell_breakdown.py failed on a table without hold buffers, as it must"
+
+# WORST PATHS
+# Three worst setup paths at SS and hold paths at FF of each level's last sign-off run, read from
+# the run's own reports. Nothing is rebuilt and no sign-off is started.
+worst_paths_scratch := $(reports_dir)/worst-paths-bad
+
+.PHONY: worst-paths worst-paths-bad
+
+worst-paths:
+	python3 scripts/worst_paths.py --out $(reports_dir)/worst_paths.txt
+
+# The scratch tree links to the real runs, except the bank's functional setup report, which is cut
+# after the data arrival time of its last path. The run must fail on that path, not skip it.
+worst-paths-bad:
+	@rm -rf $(worst_paths_scratch) && mkdir -p $(worst_paths_scratch)/build/signoff
+	@for level in zrop_bank zrop_ingress zrop; do \
+	  mkdir -p $(worst_paths_scratch)/build/signoff/$$level-final && \
+	  ln -s $(abspath build/signoff/$$level-final/report.json) $(worst_paths_scratch)/build/signoff/$$level-final/ && \
+	  cp -rs $(abspath build/signoff/$$level-final/timing) $(worst_paths_scratch)/build/signoff/$$level-final/ || exit 1; \
+	done
+	@report=build/signoff/zrop_bank-final/timing/func/SS/setup.rpt; \
+	  cut=$$(grep -n 'data arrival time' $$report | tail -2 | head -1 | cut -d: -f1); \
+	  test -n "$$cut" || { echo "$$report holds no path to cut"; exit 1; }; \
+	  rm $(worst_paths_scratch)/$$report && head -n $$cut $$report > $(worst_paths_scratch)/$$report
+	@! python3 scripts/worst_paths.py --root $(worst_paths_scratch) --out $(worst_paths_scratch)/worst_paths.txt \
+	  > $(worst_paths_scratch)/run.log 2>&1 || \
+	  { cat $(worst_paths_scratch)/run.log; echo "worst_paths.py passed a report cut short"; exit 1; }
+	@cat $(worst_paths_scratch)/run.log
+	@grep -q "^WORST error: the path at .*setup.rpt:[0-9]* ends without its 'data required time' line" \
+	  $(worst_paths_scratch)/run.log || { echo "worst_paths.py did not fail for the cut path"; exit 1; }
+	@echo "worst_paths.py failed on a report cut short, as it must"
