@@ -106,8 +106,9 @@ own-checks-bad:
 # ALL
 # Every check runs, so that one failure does not hide another.
 own-signoff:
-	$(MAKE) --no-print-directory --keep-going latency reset-x scan-shift flat-timing insertion-report own-checks
+	$(MAKE) --no-print-directory --keep-going latency reset-x scan-shift flat-timing insertion-report own-checks \
+		check-floorplan-zrop
 
 own-checks-all-bad:
 	$(MAKE) --no-print-directory --keep-going latency-bad reset-x-bad scan-shift-bad flat-timing-bad insertion-report-bad \
-		own-checks-bad
+		own-checks-bad check-floorplan-zrop-bad

@@ -1,10 +1,14 @@
 # ECO ON THE ROUTED TOP
-# The top's repairs ran on placement and global-route estimates. On the routed and
-# extracted top, sign-off found a few pins over the slew limit in long nets of the hub,
-# and a scan input whose hold was a few ps short in shift mode. This round repairs both
-# on the extracted parasitics, places only the new and resized cells, and routes again
-# only the nets whose pins changed or moved.
+# The top's clock tree and repairs ran on placement and global-route estimates. Routed
+# and extracted, the partition clock pins stood 23 ps apart (11 ps estimated), because
+# the long trunk runs to the north row came out faster than estimated, and the top's
+# gated slice branches arrived up to 44 ps before its latest flops. Sign-off also found
+# a few pins over the slew limit in long nets of the hub, and a scan input whose hold
+# was a few ps short in shift mode. Two rounds follow on the extracted parasitics: the
+# clock is trimmed first, then slew and hold are repaired. Each round places only its
+# new and resized cells and routes again only the nets whose pins changed or moved.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Extraction drops the router's patches from the database it runs on, so it runs in a
 # session of its own on a copy, and this session reads its SPEF.
@@ -29,70 +33,224 @@ proc eco_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# One round: the edits in the body, legalization of the new and resized cells alone,
+# and detailed routing of their nets.
+proc eco_round {label body} {
+  global build
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  uplevel #0 $body
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+
+  set nets {}
+  foreach inst [lsort -unique $changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO $label: [llength [lsort -unique $changed]] cells new, resized or moved; [llength $nets] nets routed again"
+  global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M5-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $build/reports/eco_${label}_drc.rpt -droute_end_iter 64 -verbose 0
+  if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO's $label round"
+  }
+}
+
+# CLOCK NETWORK
+proc clock_loads {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return $cells
+}
+
+proc clock_output {inst} {
+  return [[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "GCLK"}]] getNet]
+}
+
+proc clock_input_pin {inst} {
+  set name [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
+  return [get_pins [$inst getName]/$name]
+}
+
+# The latest arrival of the top flops below a clock cell, or "" where there are none.
+proc latest_top_flop {inst arrivals} {
+  set latest ""
+  foreach iterm [[clock_output $inst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+      set time [latest_top_flop $load $arrivals]
+    } else {
+      set pin [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]
+      set time [expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : ""}]
+    }
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+proc partition_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk_core]
+    }
+  }
+  return $pins
+}
+
+proc top_flop_arrivals {} {
+  set arrivals [dict create]
+  dict for {pin arrival} [clock_sink_arrivals max] {
+    if {![is_macro_pin $pin]} {
+      dict set arrivals $pin $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc report_clock_trim {label} {
+  set pin_arrivals [lmap pin [partition_clock_pins] {sta::time_sta_ui [clock_arrival $pin max]}]
+  set flops [dict values [top_flop_arrivals]]
+  set pins_low [tcl::mathfunc::min {*}$pin_arrivals]
+  set pins_high [tcl::mathfunc::max {*}$pin_arrivals]
+  puts [format "TRIM %s: partition pins %s ps, spread %.1f ps" $label \
+    [join [lmap value $pin_arrivals {format %.1f $value}] " "] [expr {$pins_high - $pins_low}]]
+  puts [format "TRIM %s: %d top flops %.1f to %.1f ps, mean %.1f ps" $label [llength $flops] \
+    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] \
+    [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]]
+}
+
+# CLOCK TRIM
+# Stages of the trees' Vt go in front of each partition clock pin that is more than half
+# a stage ahead of the latest, and in front of each top branch whose flops all arrive
+# more than three quarters of a stage ahead of the latest top flop, from the root down.
+# The counts come from the extracted arrivals at the slow corner, with the late derate.
+set trim_buffer [clock_cell BUFx2]
+set trim_stage 16.0
+set trim_count 0
+proc trim_stages {load_pin count} {
+  global trim_buffer trim_count
+  set iterm [sta::sta_to_db_pin $load_pin]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set y [expr {[$box yMin] - round(2.0 * $dbu)}]
+  }
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -net [get_full_name [get_nets -of_objects $load_pin]] -load_pins [list $load_pin] \
+      -buffer_cell $trim_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clktrim_$trim_count -net_name clknet_trim_$trim_count
+    incr trim_count
+  }
+}
+
 remove_fillers
 bound_scan_inputs
+
+# The stages bound every scan input against the core clock, which left the ring chain's
+# input untimed for hold, since its first flop is on the ring clock. Sign-off read 0.5 ps
+# there. It is bounded here as the shift constraints bound it.
+set_input_delay -min 0 -add_delay {*}[at_mean_arrival clk_ring] [get_ports {scan_in[15]}]
 eco_extract before
 eco_report before
+report_clock_trim before
 
-# Cells as they stand, to find the new, resized and moved ones after the round.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 5
-
-# Only new and resized cells move in legalization.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-
-# The nets of every new, resized or moved cell are routed again.
-set nets {}
-foreach inst [lsort -unique $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
+eco_round clock {
+  set pins [partition_clock_pins]
+  set pin_arrivals [lmap pin $pins {sta::time_sta_ui [clock_arrival $pin max]}]
+  set latest_pin [tcl::mathfunc::max {*}$pin_arrivals]
+  foreach pin $pins arrival $pin_arrivals {
+    set count [expr {int(($latest_pin - $arrival) / $trim_stage + 0.5)}]
+    if {$count > 0} {
+      puts [format "TRIM %s: %.1f ps ahead, %d stages" [get_full_name $pin] [expr {$latest_pin - $arrival}] $count]
+      trim_stages $pin $count
     }
   }
-}
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+  set arrivals [top_flop_arrivals]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set open [list [[$block findBTerm clk_core] getNet]]
+  set branches 0
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach cell [clock_loads $net] {
+      set latest [latest_top_flop $cell $arrivals]
+      if {$latest eq ""} {
+        continue
+      }
+      set count [expr {int(($target - $latest) / $trim_stage + 0.25)}]
+      if {$count > 0} {
+        trim_stages [clock_input_pin $cell] $count
+        incr branches
+      } else {
+        lappend open [clock_output $cell]
+      }
+    }
   }
+  puts "TRIM $trim_count stages of $trim_buffer, $branches top branches delayed"
 }
-puts "ECO [llength [lsort -unique $changed]] cells new, resized or moved; [llength $nets] nets routed again"
-global_route -end_incremental
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M5-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 0
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO"
+
+eco_extract clock
+eco_report clock
+report_clock_trim clock
+
+# REPAIR
+eco_round repair {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 5
 }
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

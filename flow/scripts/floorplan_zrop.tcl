@@ -16,6 +16,10 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
 # PARTITIONS
 set banks {}
 set ingress ""
@@ -65,7 +69,8 @@ set south_row [expr {$side_margin + $hub_least + 3 * $bank_width + 2 * $channel 
 set die_width [on_half_grid [expr {max(2 * $north_row, $south_row)}]]
 set south_y [snap_up $south_street 0.048]
 set bank_row_top [expr {$south_y + $bank_height}]
-set north_y [snap_up [expr {$bank_row_top + $mid_street}] 0.048]
+# The mid street is a plain channel, whose width is a maximum, so it is rounded down.
+set north_y [snap_down [expr {$bank_row_top + $mid_street}] 0.048]
 set north_row_top [expr {$north_y + max($bank_height, $ingress_height) + $edge_gap}]
 set die_height [on_half_grid [expr {max(2 * $bank_row_top, $north_row_top)}]]
 set notch_x [expr {$die_width / 2}]
