@@ -44,7 +44,10 @@ proc eco_round {label body} {
   }
 
   global_route -start_incremental
-  uplevel #0 $body
+  if {[catch {uplevel #0 $body} message options]} {
+    puts $::errorInfo
+    return -options $options $message
+  }
 
   set changed {}
   foreach inst [$block getInsts] {
@@ -118,7 +121,11 @@ proc clock_input_pin {inst} {
 # The latest arrival of the top flops below a clock cell, or "" where there are none.
 proc latest_top_flop {inst arrivals} {
   set latest ""
-  foreach iterm [[clock_output $inst] getITerms] {
+  set net [clock_output $inst]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
@@ -147,9 +154,13 @@ proc partition_clock_pins {} {
 }
 
 proc top_flop_arrivals {} {
+  set core_pins {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    dict set core_pins [get_full_name $pin] 1
+  }
   set arrivals [dict create]
   dict for {pin arrival} [clock_sink_arrivals max] {
-    if {![is_macro_pin $pin]} {
+    if {[dict exists $core_pins $pin] && ![is_macro_pin $pin]} {
       dict set arrivals $pin $arrival
     }
   }
@@ -233,7 +244,7 @@ eco_round clock {
       if {$count > 0} {
         trim_stages [clock_input_pin $cell] $count
         incr branches
-      } else {
+      } elseif {[clock_output $cell] ne "NULL"} {
         lappend open [clock_output $cell]
       }
     }
