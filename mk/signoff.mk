@@ -22,10 +22,11 @@ signoff-runs: $(addprefix signoff-run-,$(signoff_levels))
 # partitions are judged first.
 signoff-run-zrop: $(addprefix signoff-run-,$(signoff_partitions))
 
+# Each run writes its figures to runs/signoff.csv, so that the table follows the last whole run.
 define signoff_level
 .PHONY: signoff-run-$(1)
 signoff-run-$(1):
-	signoff run signoff/$(1).toml -j $(signoff_threads) --out $(signoff_out)/$(1)-final
+	signoff run signoff/$(1).toml -j $(signoff_threads) --out $(signoff_out)/$(1)-final --record
 endef
 
 $(foreach level,$(signoff_levels),$(eval $(call signoff_level,$(level))))
