@@ -181,12 +181,15 @@ proc report_clock_trim {label} {
 
 # CLOCK TRIM
 # Stages of the trees' Vt go in front of each partition clock pin that is more than half
-# a stage ahead of the latest, and in front of each top branch whose flops all arrive
-# more than three quarters of a stage ahead of the latest top flop, from the root down.
-# The counts come from the extracted arrivals at the slow corner, with the late derate.
+# a stage ahead of the latest pin. Every top flop then aims at one latency: the latest
+# pin plus the partitions' internal latency, with the constraints' late derate. From the
+# root down, each top branch whose flops all arrive more than three quarters of a stage
+# ahead of that target gets stages in front of it, and its branches below are levelled
+# on what it got. The counts come from the extracted arrivals at the slow corner.
 set trim_buffer [clock_cell BUFx2]
 set trim_stage 16.0
 set trim_count 0
+set late_derate 1.05
 proc trim_stages {load_pin count} {
   global trim_buffer trim_count
   set iterm [sta::sta_to_db_pin $load_pin]
@@ -203,6 +206,27 @@ proc trim_stages {load_pin count} {
       -buffer_name clktrim_$trim_count -net_name clknet_trim_$trim_count
     incr trim_count
   }
+}
+
+proc trim_branches {net credit arrivals target} {
+  global trim_stage
+  set delayed 0
+  foreach cell [clock_loads $net] {
+    set latest [latest_top_flop $cell $arrivals]
+    if {$latest eq ""} {
+      continue
+    }
+    set count [expr {max(0, int(($target - $latest - $credit) / $trim_stage + 0.25))}]
+    if {$count > 0} {
+      trim_stages [clock_input_pin $cell] $count
+      incr delayed
+    }
+    set output [clock_output $cell]
+    if {$output ne "NULL"} {
+      incr delayed [trim_branches $output [expr {$credit + $count * $trim_stage}] $arrivals $target]
+    }
+  }
+  return $delayed
 }
 
 remove_fillers
@@ -228,27 +252,14 @@ eco_round clock {
     }
   }
 
-  set arrivals [top_flop_arrivals]
-  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set open [list [[$block findBTerm clk_core] getNet]]
-  set branches 0
-  while {[llength $open]} {
-    set net [lindex $open 0]
-    set open [lrange $open 1 end]
-    foreach cell [clock_loads $net] {
-      set latest [latest_top_flop $cell $arrivals]
-      if {$latest eq ""} {
-        continue
-      }
-      set count [expr {int(($target - $latest) / $trim_stage + 0.25)}]
-      if {$count > 0} {
-        trim_stages [clock_input_pin $cell] $count
-        incr branches
-      } elseif {[clock_output $cell] ne "NULL"} {
-        lappend open [clock_output $cell]
-      }
-    }
-  }
+  set target [expr {$latest_pin + $late_derate * $::env(FLOW_PARTITION_LATENCY)}]
+  set port_net [[$block findBTerm clk_core] getNet]
+  set origin_times [lmap pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+    sta::time_sta_ui [clock_arrival $pin max]
+  }]
+  set origin [expr {[tcl::mathop::+ {*}$origin_times] / [llength $origin_times]}]
+  puts [format "TRIM top flops aim at %.1f ps" $target]
+  set branches [trim_branches $port_net 0.0 [top_flop_arrivals] [expr {$target - $origin}]]
   puts "TRIM $trim_count stages of $trim_buffer, $branches top branches delayed"
 }
 
