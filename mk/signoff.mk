@@ -8,10 +8,13 @@ signoff_out := build/signoff
 
 # WHOLE RUN
 # Every level is rebuilt to GDS and judged by the sign-off command, then by the project's own
-# scripts. Every step runs, so that one failure does not hide another.
+# scripts, which read the sign-off runs' parasitics. The two partitions are judged side by side.
+# Every step runs, so that one failure does not hide another.
 signoff:
 	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory --keep-going signoff-runs own-signoff
+	$(MAKE) --no-print-directory -j 2 --keep-going signoff-runs; runs=$$?; \
+		$(MAKE) --no-print-directory --keep-going own-signoff; own=$$?; \
+		test $$runs -eq 0 && test $$own -eq 0
 
 signoff-build:
 	$(MAKE) --no-print-directory -j 2 final abstract

@@ -29,6 +29,11 @@ if {[dict size $banks] != 4} {
 }
 set south_row_top [[dict get $banks 1] yMax]
 
+# Every hit lane to banks 2 and 3 enters the south street from the hub beside bank 1,
+# where global routing overflowed with bank 1's units placed up to the door. Bank 1's
+# units keep 15 um clear of it, and the S1 stations 10 um.
+set street_door [expr {round(15.0 * $dbu)}]
+set hub_door [expr {round(10.0 * $dbu)}]
 set places {}
 dict for {bank box} $banks {
   set x0 [$box xMin]
@@ -37,12 +42,15 @@ dict for {bank box} $banks {
     dict set places street_bank$bank [list [list $x0 [expr {$south_row_top + $street_halo}] \
       $x1 [expr {[$box yMin] - $street_halo}]] [list "g_channel\[0\].u_s2/"]]
   } else {
+    if {$bank == 1} {
+      set x0 [expr {$x0 + $street_door}]
+    }
     dict set places street_bank$bank [list [list $x0 $core_bottom $x1 [expr {[$box yMin] - $street_halo}]] \
       [list "g_channel\[$bank\].u_s2/" "g_channel\[$bank\].u_slice."]]
   }
 }
 
-set hub_east [expr {[[dict get $banks 1] xMin] - $street_halo}]
+set hub_east [expr {[[dict get $banks 1] xMin] - $hub_door}]
 set s1_width [expr {round(25.0 * $dbu)}]
 set street_top [expr {[[dict get $banks 1] yMin] - $street_halo}]
 for {set bank 1} {$bank <= 3} {incr bank} {
