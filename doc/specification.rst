@@ -709,9 +709,17 @@ edge.
 - Ingress. Its hit pins are on its west edge, beside the top's hit pins. Its other ports leave on its south edge
   into the mid street, above the hub.
 - Hub. It holds the four S1 stations, the tile control, the readout sequencer and slice 0, the registers and
-  counters, the reset pipeline and the ring node, which sits next to the ring pins.
-- Streets. The S2 stations and readout slices of banks 1 to 3 sit in the south street in front of their banks.
-  Bank 0's S2 sits in the mid street in front of bank 0.
+  counters, the reset pipeline and the ring node, which sits next to the ring pins. The placer also puts the S2
+  stations of banks 1 to 3 at the hub's southeast corner, beside the south street.
+- Streets. The readout slices of banks 1 to 3 sit in the south street, each near its bank, where the placer puts
+  them. The S2 stations drive their banks' ports across the street, on wires with repeaters.
+
+We had planned the S2 stations and slices of banks 1 to 3 in the street in front of their banks, and bank 0's S2
+in the mid street. Held there, the top did not route: every lane to banks 2 and 3 then enters the street beside
+bank 1 next to bank 1's units, and global routing ended with 1,289 overflows after 50 rounds, and with 36,097
+once bank 1's units kept 15 um clear of the hub and 15% of the tracks were held back (run record *Stations in
+their streets and the clock trimmed on the routed top*). The placer's arrangement routes with no overflow, so the
+stations stay where it puts them.
 
 Partitions route on M1 to M6 and bring their power pins out on M6. The top routes signals up to M7 and carries
 power on M8 and M9, fed from bump sites on a 45 um pitch for each rail.
@@ -835,7 +843,7 @@ we count 88% of the tracks as usable once the power straps are in.
      - 640
      - 280 east of the hub
    * - mid
-     - 12.02 um
+     - 11.98 um
      - 250
      - 187
      - 384

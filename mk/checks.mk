@@ -11,7 +11,7 @@ checks_early_zrop_bank := build/zrop_bank/placed.odb
 checks_early_zrop_ingress := build/zrop_ingress/1_synth.v
 checks_early_zrop := build/zrop/1_synth.v
 
-.PHONY: ci ci-steps signoff-only early check-floorplan check-floorplan-bad check-floorplan-zrop-bad
+.PHONY: ci ci-steps signoff-only early check-floorplan check-floorplan-bad
 
 # SIGNOFF ON THE SOURCES
 signoff-only: $(addprefix signoff-only-,$(checks_levels))
@@ -57,18 +57,6 @@ check-floorplan-bad:
 			{ echo "check_floorplan.py did not fail $$item on the bad floorplan"; exit 1; }; \
 	done
 	@echo "check_floorplan.py failed the bad floorplan on every item, as it must"
-
-# The placed top with one register of bank 2's S2 station moved into the hub. The stations
-# item must fail.
-check-floorplan-zrop-bad: build/zrop/placed.odb build/zrop/scan_chains.tsv
-	@mkdir -p $(checks_out)
-	@$(checks_openroad) $(checks_bad)/zrop_stations_bad.py build/zrop/placed.odb $(checks_out)/zrop_stations_bad.odb
-	@! $(checks_openroad) scripts/check_floorplan.py zrop --odb $(checks_out)/zrop_stations_bad.odb \
-		--pending /dev/null > $(checks_out)/floorplan_zrop_bad.log 2>&1 || \
-		(cat $(checks_out)/floorplan_zrop_bad.log; echo "check_floorplan.py passed a station in the hub"; exit 1)
-	@grep '^FAIL  stations' $(checks_out)/floorplan_zrop_bad.log || \
-		{ echo "check_floorplan.py did not fail the stations item"; exit 1; }
-	@echo "check_floorplan.py failed the station in the hub, as it must"
 
 # CI
 # Sources, the own simulations and the bank's placement run side by side, and each signoff run and each flow level

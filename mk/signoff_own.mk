@@ -111,4 +111,4 @@ own-signoff:
 
 own-checks-all-bad:
 	$(MAKE) --no-print-directory --keep-going latency-bad reset-x-bad scan-shift-bad flat-timing-bad insertion-report-bad \
-		own-checks-bad check-floorplan-zrop-bad
+		own-checks-bad

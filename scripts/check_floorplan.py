@@ -20,11 +20,6 @@ PLAIN_CHANNEL_UM = 12.0
 SRAM = "fakeregfile_128x64"
 SRAMS_PER_BANK = 8
 UNCHAINED = ("sync_stage1", "release_stage")     # synchronizer first stages and reset synchronizers
-# Each bank's S2 station and readout slice sit in the street in front of it, bank 0's S2
-# station in the mid street below it. Bank 0's slice is in the hub.
-STREET_UNITS = {0: ("g_channel[0].u_s2/",), 1: ("g_channel[1].u_s2/", "g_channel[1].u_slice."),
-                2: ("g_channel[2].u_s2/", "g_channel[2].u_slice."), 3: ("g_channel[3].u_s2/", "g_channel[3].u_slice.")}
-STREET_SPILL_UM = 10.0      # legalization spreads a unit sideways along the street, past its bank's edge
 
 # Each rule is (port pattern, direction or None, edge). The first rule that matches a port binds.
 PIN_SIDES = {
@@ -351,45 +346,6 @@ def channels(block):
     return not faults, f"{text}; wider: {'; '.join(faults)}" if faults else text
 
 
-# STATIONS
-def stations(block):
-    """Every register of each bank's street units lies in front of that bank: below it, within
-    its width and the spill allowance, and for bank 0 above the banks' row as well."""
-    banks = {}
-    for inst in block.getInsts():
-        if inst.getMaster().getName() == "zrop_bank":
-            box = inst.getBBox()
-            banks[int(inst.getName()[-1])] = tuple(um(value, block) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    if sorted(banks) != [0, 1, 2, 3]:
-        raise Failed(f"banks {sorted(banks)} placed, not 0 to 3")
-    south_row_top = max(box[3] for bank, box in banks.items() if bank)
-    streets = {bank: (x0 - STREET_SPILL_UM, south_row_top if bank == 0 else 0.0, x1 + STREET_SPILL_UM, y0)
-               for bank, (x0, y0, x1, _) in banks.items()}
-
-    counts = {bank: [0, 0] for bank in STREET_UNITS}
-    faults = []
-    for inst in block.getInsts():
-        if not re.match(r"(SDF|DFF|ASYNC_DFF)", inst.getMaster().getName()):
-            continue
-        name = inst.getName().replace("\\", "")
-        for bank, prefixes in STREET_UNITS.items():
-            if name.startswith(prefixes):
-                x0, y0, x1, y1 = streets[bank]
-                box = inst.getBBox()
-                inside = x0 <= um(box.xMin(), block) and um(box.xMax(), block) <= x1 and \
-                    y0 <= um(box.yMin(), block) and um(box.yMax(), block) <= y1
-                counts[bank][0 if inside else 1] += 1
-                if not inside and len(faults) < 3:
-                    faults.append(f"{name} at ({um(box.xMin(), block):.1f}, {um(box.yMin(), block):.1f}) um")
-                break
-    if empty := [bank for bank, (inside, outside) in counts.items() if not inside + outside]:
-        raise Failed(f"no registers found for the street units of banks {empty}")
-    text = ", ".join(f"bank {bank} {inside} of {inside + outside}" for bank, (inside, outside) in sorted(counts.items()))
-    if any(outside for _, outside in counts.values()):
-        return False, f"registers of the street units in front of their banks: {text}; outside: {'; '.join(faults)}"
-    return True, f"registers of the street units in front of their banks: {text}"
-
-
 # SCAN CHAINS
 def clock_port(iterm):
     """The input port behind a clock pin, through buffers, inverters and clock gates."""
@@ -611,7 +567,6 @@ def main():
     if level == "zrop":
         report.guarded("keepout", keepout, block, tech)
         report.guarded("channels", channels, block)
-        report.guarded("stations", stations, block)
     report.guarded("pins", pin_sides, block, level)
     if level == "zrop_bank":
         report.guarded("macros", bank_srams, block)

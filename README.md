@@ -18,8 +18,9 @@ top's first global route is pictured in `runs/img/zrop-grt.png`, and the partiti
 LVT clock trees, in `runs/img/zrop_bank.png` and `runs/img/zrop_ingress.png`.
 
 The notes in `doc/` are the specification (*Saltation-ZROP specification*), the ports and registers
-(*Saltation-ZROP interface*), the partitions' port budgets and the design review with its tests. The run records
-and their table are in `runs/`.
+(*Saltation-ZROP interface*), the partitions' port budgets, the design review with its tests and the notes for
+chip integration (*Saltation-ZROP integration notes*). The run records, their table and short report excerpts are
+in `runs/`.
 
 ## Status
 
@@ -93,6 +94,9 @@ four-state reset and reset-edge simulations with their bad cases.
 | `make place`, `make final`, `make abstract` | the flow through placement, to GDS, and the partitions' abstracts |
 | `make handoff` | each level's views for use outside the project, from its routed database, in `build/handoff/LEVEL/` with a manifest |
 | `make signoff` | rebuilds every level to GDS, runs `signoff` on each and the own scripts; takes hours, outside CI |
-| `make own-signoff`, `make own-checks-all-bad` | the own scan shift, flat timing, insertion-delay and target checks, and their bad cases |
+| `make own-signoff`, `make own-checks-all-bad` | the own scan shift, flat timing, insertion-delay, target and top floorplan checks, and their bad cases |
+| `make port-budgets` | each partition port group's time used on each side in flat timing, against its budget, as the table in `doc/port_budgets_flat.rst` |
+| `make cell-breakdown`, `make worst-paths` | the routed cells counted flat by class; the three worst setup and hold paths of each level's last sign-off run |
+| `make images-zrop` | the top's guide map and layout picture |
 
 `build/` holds every result and may be a link to a cache folder. Nothing in it is committed.
