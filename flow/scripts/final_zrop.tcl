@@ -185,7 +185,10 @@ proc report_clock_trim {label} {
 # pin plus the partitions' internal latency, with the constraints' late derate. From the
 # root down, each top branch whose flops all arrive more than three quarters of a stage
 # ahead of that target gets stages in front of it, and its branches below are levelled
-# on what it got. The counts come from the extracted arrivals at the slow corner.
+# on what it got. The counts come from the extracted arrivals at the slow corner. A stage
+# takes a branch's load off its parent net, which makes the branches left there earlier
+# (a trial left the slices' early leaves 45 ps ahead), so the levelling is repeated on
+# the updated arrivals.
 set trim_buffer [clock_cell BUFx2]
 set trim_stage 16.0
 set trim_count 0
@@ -259,7 +262,15 @@ eco_round clock {
   }]
   set origin [expr {[tcl::mathop::+ {*}$origin_times] / [llength $origin_times]}]
   puts [format "TRIM top flops aim at %.1f ps" $target]
-  set branches [trim_branches $port_net 0.0 [top_flop_arrivals] [expr {$target - $origin}]]
+  set branches 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set delayed [trim_branches $port_net 0.0 [top_flop_arrivals] [expr {$target - $origin}]]
+    puts "TRIM pass $pass: $delayed top branches delayed"
+    if {!$delayed} {
+      break
+    }
+    incr branches $delayed
+  }
   puts "TRIM $trim_count stages of $trim_buffer, $branches top branches delayed"
 }
 
