@@ -187,8 +187,10 @@ proc report_clock_trim {label} {
 # ahead of that target gets stages in front of it, and its branches below are levelled
 # on what it got. The counts come from the extracted arrivals at the slow corner. A stage
 # takes a branch's load off its parent net, which makes the branches left there earlier
-# (a trial left the slices' early leaves 45 ps ahead), so the levelling is repeated on
-# the updated arrivals.
+# (a trial left the slices' early leaves 45 ps ahead), so a second round levels again
+# on parasitics extracted after the first. Levelling again in the same session, on
+# estimated parasitics for the new nets, overshot: a trial spread the top's flops over
+# 70 ps.
 set trim_buffer [clock_cell BUFx2]
 set trim_stage 16.0
 set trim_count 0
@@ -243,12 +245,14 @@ eco_extract before
 eco_report before
 report_clock_trim before
 
-eco_round clock {
+proc trim_clock {} {
+  global trim_stage late_derate trim_count trim_buffer
+  set block [ord::get_db_block]
   set pins [partition_clock_pins]
   set pin_arrivals [lmap pin $pins {sta::time_sta_ui [clock_arrival $pin max]}]
   set latest_pin [tcl::mathfunc::max {*}$pin_arrivals]
   foreach pin $pins arrival $pin_arrivals {
-    set count [expr {int(($latest_pin - $arrival) / $trim_stage + 0.5)}]
+    set count [expr {int(($latest_pin - $arrival) / $trim_stage + 0.25)}]
     if {$count > 0} {
       puts [format "TRIM %s: %.1f ps ahead, %d stages" [get_full_name $pin] [expr {$latest_pin - $arrival}] $count]
       trim_stages $pin $count
@@ -261,22 +265,20 @@ eco_round clock {
     sta::time_sta_ui [clock_arrival $pin max]
   }]
   set origin [expr {[tcl::mathop::+ {*}$origin_times] / [llength $origin_times]}]
-  puts [format "TRIM top flops aim at %.1f ps" $target]
-  set branches 0
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set delayed [trim_branches $port_net 0.0 [top_flop_arrivals] [expr {$target - $origin}]]
-    puts "TRIM pass $pass: $delayed top branches delayed"
-    if {!$delayed} {
-      break
-    }
-    incr branches $delayed
-  }
-  puts "TRIM $trim_count stages of $trim_buffer, $branches top branches delayed"
+  set branches [trim_branches $port_net 0.0 [top_flop_arrivals] [expr {$target - $origin}]]
+  puts [format "TRIM top flops aim at %.1f ps; %d stages of %s so far, %d top branches delayed now" \
+    $target $trim_count $trim_buffer $branches]
 }
 
+eco_round clock {trim_clock}
 eco_extract clock
 eco_report clock
 report_clock_trim clock
+
+eco_round clock_again {trim_clock}
+eco_extract clock_again
+eco_report clock_again
+report_clock_trim clock_again
 
 # REPAIR
 eco_round repair {
