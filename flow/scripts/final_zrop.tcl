@@ -33,6 +33,35 @@ proc eco_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# A cell that abuts a new or moved one in its row loses the router's access patterns: in
+# a trial an untouched flop's pin then had no access point (DRT-1231). Its nets are
+# routed again too.
+proc row_neighbours {changed} {
+  set block [ord::get_db_block]
+  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set found {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry low high other
+      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach && $other ne $inst} {
+        lappend found $other
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # One round: the edits in the body, legalization of the new and resized cells alone,
 # and detailed routing of their nets.
 proc eco_round {label body} {
@@ -73,8 +102,9 @@ proc eco_round {label body} {
     }
   }
 
+  set changed [lsort -unique $changed]
   set nets {}
-  foreach inst [lsort -unique $changed] {
+  foreach inst [concat $changed [row_neighbours $changed]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
@@ -88,7 +118,7 @@ proc eco_round {label body} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO $label: [llength [lsort -unique $changed]] cells new, resized or moved; [llength $nets] nets routed again"
+  puts "ECO $label: [llength $changed] cells new, resized or moved; [llength $nets] nets routed again"
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M5-$::env(MAX_ROUTING_LAYER)
