@@ -11,7 +11,7 @@ own_checks_cpus ?= 8-11
 own_checks_run = taskset -c $(own_checks_cpus)
 own_checks_top ?= zrop
 
-.PHONY: own-signoff own-checks-all-bad scan-shift scan-shift-bad flat-timing flat-timing-bad insertion-report \
+.PHONY: own-signoff own-signoff-sim own-signoff-timing own-checks-all-bad scan-shift scan-shift-bad flat-timing flat-timing-bad insertion-report \
 	insertion-report-bad own-checks own-checks-bad
 
 # SCAN SHIFT
@@ -106,8 +106,12 @@ own-checks-bad:
 # ALL
 # Every check runs, so that one failure does not hide another.
 own-signoff:
-	$(MAKE) --no-print-directory --keep-going latency reset-x scan-shift flat-timing insertion-report own-checks \
-		check-floorplan-zrop
+	$(MAKE) --no-print-directory --keep-going own-signoff-sim own-signoff-timing
+
+own-signoff-sim: latency reset-x scan-shift check-floorplan-zrop
+
+own-signoff-timing:
+	$(MAKE) --no-print-directory --keep-going flat-timing insertion-report own-checks
 
 own-checks-all-bad:
 	$(MAKE) --no-print-directory --keep-going latency-bad reset-x-bad scan-shift-bad flat-timing-bad insertion-report-bad \
