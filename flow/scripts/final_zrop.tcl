@@ -33,35 +33,6 @@ proc eco_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# A cell that abuts a new or moved one in its row loses the router's access patterns: in
-# a trial an untouched flop's pin then had no access point (DRT-1231). Its nets are
-# routed again too.
-proc row_neighbours {changed} {
-  set block [ord::get_db_block]
-  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-  }
-  set found {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-      continue
-    }
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry low high other
-      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach && $other ne $inst} {
-        lappend found $other
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
 # One round: the edits in the body, legalization of the new and resized cells alone,
 # and detailed routing of their nets.
 proc eco_round {label body} {
@@ -104,7 +75,7 @@ proc eco_round {label body} {
 
   set changed [lsort -unique $changed]
   set nets {}
-  foreach inst [concat $changed [row_neighbours $changed]] {
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
@@ -122,6 +93,12 @@ proc eco_round {label body} {
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M5-$::env(MAX_ROUTING_LAYER)
+
+  # A cell that abuts a new or moved one keeps access points that no longer hold: in
+  # trials an untouched flop's pin then had none (DRT-1231), in the clock round and in
+  # the repair round, also with its neighbours' nets routed again. Every instance's
+  # access points are computed again first.
+  pin_access
   detailed_route -output_drc $build/reports/eco_${label}_drc.rpt -droute_end_iter 64 -verbose 0
   if {![design_is_routed]} {
     error "unrouted nets remain after the ECO's $label round"
