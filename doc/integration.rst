@@ -334,7 +334,8 @@ Some figures rest on models that are not sign-off quality, and are estimates:
   are the top's Liberty views.
 - Flat timing, the insertion report and the port budgets in flat timing read the partitions' own netlists and
   parasitics. They rest on the SRAM view alone.
-- The pin-matching figure of the top's trunk (10.7 ps) comes from placement estimates.
+- The pin-matching figure of the top's trunk (10.7 ps) comes from placement estimates. Routed and extracted, the
+  pins were 22.6 ps apart on the signed-off top.
 
 Open items
 ----------
@@ -352,11 +353,21 @@ Open items
      - 100 ps
      - ``make insertion-report``
    * - mid street between bank 0 and bank 1
-     - 12.02 um, because the floorplan rounds the plan's 12 um up to the 0.432 um grid
+     - 12.02 um on the routed top. The floorplan now rounds the street down, and the placed top of the current flow
+       has 11.98 um, but that flow does not yet reach a routed top.
      - 12 um
      - ``make own-checks``
+   * - scan chains of the top
+     - four core-clock chains of 1,321 flops each; the sixteen scan ports fix the count of chains
+     - 1,300 a chain
+     - ``make check-floorplan-zrop``
+   * - the top's current flow
+     - stops in its final stage, where the ECO's repair round leaves a flop's scan input without an access point
+       (``DRT-1231``); the views above are of the top signed off on 22 December
+     - --
+     - ``make signoff``
 
-Both stand in the sign-off's open items. The flat check of the port budgets also shows the top over its share at
+All stand in the sign-off's open items, but the last, which is a stopped run. The flat check of the port budgets also shows the top over its share at
 the ingress's hit ports, at bank 0's read data and at ``scan_out``, and below zero for hold at the banks' read
 data and the ingress's hit data (*Partition port budgets*, In flat timing). No flat slack is negative there, so
 these are not open items.

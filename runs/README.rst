@@ -149,5 +149,35 @@ lines and what went unchecked.
      - 0
      - core 84,457 um2, 55.4%
      - Routed top and its sign-off
+   * - top with the stations held in their streets, commit ecab05a
+     - ``zrop``
+     - global route (failed, ``GRT-0116``)
+     - +14.8 (clock stage)
+     - 0
+     - +5.0 (clock stage)
+     - 1,289
+     - --
+     - core 84,457 um2
+     - Stations in their streets and the clock trimmed on the routed top
+   * - the same, bank 1's units 15 um from the hub, 15% of tracks held back, commit 1e0a41f
+     - ``zrop``
+     - global route (failed, ``GRT-0116``)
+     - +29.1 (clock stage)
+     - 0
+     - +6.1 (clock stage)
+     - 36,097
+     - --
+     - core 84,457 um2
+     - Stations in their streets and the clock trimmed on the routed top
+   * - ``make signoff`` at bb26956 (partitions from 1894fe5, unchanged)
+     - ``zrop``
+     - final stage, repair round (failed, ``DRT-1231``)
+     - +48.5 (after the clock rounds)
+     - 0
+     - -2.0 (before hold repair)
+     - 0
+     - --
+     - core 84,457 um2
+     - Stations in their streets and the clock trimmed on the routed top
 
 The sign-off figures of the whole runs are kept in ``signoff.csv``, which the command writes with ``--record``.
