@@ -91,7 +91,9 @@ folder), at the pinned thread counts (four a partition, eight for the top). Both
 abstracts, and each of their final databases, netlists, LEFs and Liberty views is byte for byte the one that
 ``zrop_bank-final`` and ``zrop_ingress-final`` signed off on 22 December. The run was stopped before the top's
 floorplan, and ``make signoff`` was started again in the same folder at each later commit of the top's flow; no
-partition stage ran again, since their inputs' hashes matched. The top's attempts:
+partition stage ran again, since their inputs' hashes matched. Both partitions' sign-off runs were made again on
+that build (``make signoff-run-zrop_bank signoff-run-zrop_ingress``, with ``--record``), and gave SIGNOFF PASS
+with figures equal to those in ``signoff.csv``. The top's attempts:
 
 =========  ================================  ===============================================================
 Commit     Stopped at                        Cause

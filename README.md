@@ -28,7 +28,8 @@ in `runs/`.
 The block is not signed off, and release 1.0 is not made. Each level gave SIGNOFF PASS on its own on 22 December
 (`zrop_bank-final`, `zrop_ingress-final` and `zrop-final`, recorded in `runs/signoff.csv`), with flat timing, the
 scan shift through all sixteen chains and the hold-buffer and SLVT targets passing. A whole `make signoff` from a
-clean clone rebuilt both partitions byte for byte, but the top's current flow stops in its final stage: the ECO's
+clean clone rebuilt both partitions byte for byte, and their sign-off runs on that build passed again with the
+same figures, but the top's current flow stops in its final stage: the ECO's
 repair round leaves a flop's scan input without an access point (`DRT-1231`). The top that stands is therefore the
 one of 22 December, and the current flow's own figures for it do not exist (run record *Stations in their streets
 and the clock trimmed on the routed top*). Its skew, flat at SS with OCV, was 119.2 ps against 100 ps.
