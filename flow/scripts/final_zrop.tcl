@@ -60,6 +60,12 @@ proc eco_round {label body} {
       lappend changed $inst
     }
   }
+  # New cells keep a site clear on either side. Beside an old flop, a new hold buffer left
+  # its SI pin without an access point (DRT-1231), which recomputing access did not mend.
+  set padded [lmap inst $changed {$inst getName}]
+  if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
