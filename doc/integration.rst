@@ -348,8 +348,8 @@ Open items
      - Limit
      - Run
    * - skew of the whole ``clk_core`` tree, flat at SS with OCV
-     - 119.2 ps (66.2 ps without OCV). The top's own flops reach from 299.2 ps early to 394 ps late, and the trunk
-       leaves bank 1's flops about 20 ps after bank 0's.
+     - 119.2 ps (66.2 ps without OCV) on the signed-off top. The current flow trims the clock on the routed top,
+       and a trial top of that flow gives 89.9 ps, but it has no whole sign-off run yet.
      - 100 ps
      - ``make insertion-report``
    * - mid street between bank 0 and bank 1
@@ -362,8 +362,9 @@ Open items
      - 1,300 a chain
      - ``make check-floorplan-zrop``
    * - the top's current flow
-     - stops in its final stage, where the ECO's repair round leaves a flop's scan input without an access point
-       (``DRT-1231``); the views above are of the top signed off on 22 December
+     - its final stage stopped in the whole run (``DRT-1231``) and completed in a trial once the ECO's new cells
+       were padded; no whole ``make signoff`` has run on it, and the views above are of the top signed off on
+       22 December
      - --
      - ``make signoff``
 

@@ -117,11 +117,45 @@ its tree built (3,830 hold buffers), routed with no overflow, and both clock rou
 
 The repair round then placed 426 cells, and the router found no access point for the scan input of
 ``g_channel[1].u_s1/u_lane.spare_data[65]``, beside a new hold buffer. Recomputing every access point did not give
-it one, so the cause is the hold buffer's place beside the flop. Placement padding for the ECO's new cells, so
-that none abuts an old one, is the next fix, and was not tried. The top's sign-off, flat timing, the insertion
-report and the scan shift of the top were therefore not run on this flow; the figures of *Routed top and its
-sign-off* remain the last for the top. By the trim's own arrivals, the top's flops now span 25 ps against 49 ps
-before it, and the partition pins 11.2 ps against 24.5 ps; no flat figure with OCV exists for them.
+it one, so the cause is the hold buffer's place beside the flop.
+
+Padding trial
+-------------
+
+The ECO's new and resized cells now keep one site clear on either side (commit 724d908). There was no time left
+for another whole ``make signoff``, so the final stage was run in a second build folder that held copies of the
+clean run's partitions and of its routed top (``7_route.odb``, byte for byte the same), with the flow of 724d908.
+It completed::
+
+   TRIM clock_again: partition pins 202.6 198.2 193.7 198.1 191.4 ps, spread 11.1 ps
+   TRIM clock_again: 5287 top flops 378.3 to 407.0 ps, mean 395.6 ps
+   slow: setup WNS 49.1 ps, TNS 0.0 ps, hold WNS 22.7 ps, TNS 0.0 ps
+   fast: setup WNS 278.7 ps, TNS 0.0 ps, hold WNS 7.1 ps, TNS 0.0 ps
+   hold buffers 4345, 8.1% of cell area; SLVT 13.2% of cells
+
+The top was then judged by ``signoff run signoff/zrop.toml`` in that folder, beside the partitions' sign-off runs
+of the clean build, and ``make insertion-report`` passed there (excerpt in ``runs/excerpts/insertion.txt``)::
+
+   insertion delay 421.5 ps at u_bank0/u_rmw.data_key[20]$_DFF_P_/CLK, limit 595 ps
+   skew 89.9 ps, ... limit 100 ps
+   skew without OCV 38.5 ps
+   INSERTION PASS zrop: insertion 421.5 ps, skew 89.9 ps
+
+============================  ======================  ======================
+Flat, SS with OCV             top of 22 December      top of the trial
+============================  ======================  ======================
+insertion                     418.4 ps                421.5 ps
+skew                          119.2 ps                89.9 ps
+skew without OCV              66.2 ps                 38.5 ps
+partition pins (late, SS)     22.6 ps apart           11.1 ps apart
+top flops (late, SS)          44 ps span              29 ps span
+============================  ======================  ======================
+
+Flat timing passed there too (``runs/excerpts/flat-timing.txt``): func setup +59.7 ps at SS, hold +6.6 ps at FF in
+both modes. Both excerpts name commit 1e0a41f with uncommitted changes, which was that folder's checkout with the
+scripts of 724d908 in place. The top's own sign-off run of the trial had not finished when this record was
+written, and the scan shift and own targets were not run on the trial top. A whole ``make signoff`` on 724d908 is
+the next run.
 
 Worst paths of the standing sign-off runs
 -----------------------------------------
