@@ -153,9 +153,13 @@ top flops (late, SS)          44 ps span              29 ps span
 
 Flat timing passed there too (``runs/excerpts/flat-timing.txt``): func setup +59.7 ps at SS, hold +6.6 ps at FF in
 both modes. Both excerpts name commit 1e0a41f with uncommitted changes, which was that folder's checkout with the
-scripts of 724d908 in place. The top's own sign-off run of the trial had not finished when this record was
-written, and the scan shift and own targets were not run on the trial top. A whole ``make signoff`` on 724d908 is
-the next run.
+scripts of 724d908 in place. The trial top's own sign-off run ended with SIGNOFF FAIL, 27 checks passed (slack with
+setup +51.7 ps and hold +7.1 ps, DRC, LVS, routing and clocks among them; its IR drop lacked the
+partitions' power) and two failed, both from the trial
+folder's arrangement: ``levels`` found no partition run of that folder that had judged its partitions' GDS (their
+runs had judged the clean build's copies), and ``record`` read 6.2 mW of power against the recorded 272.03 mW,
+the top's own power without the partitions'. The scan shift and own targets were not run on the trial top. A
+whole ``make signoff`` on 724d908 is the next run.
 
 Worst paths of the standing sign-off runs
 -----------------------------------------
