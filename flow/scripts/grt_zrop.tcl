@@ -6,4 +6,3 @@ estimate_parasitics -placement
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
-
