@@ -108,7 +108,7 @@ own-checks-bad:
 own-signoff:
 	$(MAKE) --no-print-directory --keep-going own-signoff-sim own-signoff-timing
 
-own-signoff-sim: latency reset-x scan-shift check-floorplan-zrop
+own-signoff-sim: latency reset-x scan-shift $(addprefix check-floorplan-,$(own_checks_levels))
 
 own-signoff-timing:
 	$(MAKE) --no-print-directory --keep-going flat-timing insertion-report own-checks
