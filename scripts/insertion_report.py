@@ -369,6 +369,10 @@ def main():
         text = flat.session("scripts/insertion_delay.tcl", args.top, "func", "SS", design_inputs, folder, "arrivals",
                             args.case)
         arrivals = read_arrivals(text, wanted)
+        # The limits are at SS; the same tree at FF shows whether its balance holds across corners.
+        text = flat.session("scripts/insertion_delay.tcl", args.top, "func", "FF", design_inputs, folder,
+                            "arrivals_ff", args.case)
+        arrivals_ff = read_arrivals(text, wanted)
     except (Failed, flat.Failed, netlist.NetlistError, cell_models.ModelError) as error:
         say(f"INSERTION FAIL {args.top}: {error}")
         finish(1)
@@ -385,6 +389,11 @@ def main():
     say(f"  skew {skew:.1f} ps, {skew_late} late against {skew_early} early, common path to {common}; "
         f"limit {SKEW_LIMIT_PS:g} ps")
     say(f"  skew without OCV {max(middle.values()) - min(middle.values()):.1f} ps")
+    late_ff = max(core, key=lambda pin: arrivals_ff[pin][1])
+    skew_ff = worst_skew(core, arrivals_ff)[0]
+    middle_ff = {pin: (arrivals_ff[pin][0] + arrivals_ff[pin][1]) / 2 for pin in core}
+    say(f"  at FF, for the record (the limits are at SS): insertion {arrivals_ff[late_ff][1]:.1f} ps, skew "
+        f"{skew_ff:.1f} ps, {max(middle_ff.values()) - min(middle_ff.values()):.1f} ps without OCV")
 
     # INTERFACES
     owners = sorted(design.instances) + ["top"]
