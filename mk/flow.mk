@@ -184,11 +184,6 @@ build/zrop/2_floorplan.hash: $(foreach partition,$(flow_partitions),build/$(part
 build/zrop/4_2_gpl.hash build/zrop/4_3_stitch.hash build/zrop/placed.hash build/zrop/reports/place.hash: \
 	$(foreach partition,$(flow_partitions),build/$(partition)/$(partition)_slow.lib)
 
-# The top's clock-tree stage orders its chains again by clock leaf, from the stitched table,
-# and writes the new table beside its database.
-build/zrop/5_cts.hash: build/zrop/scan_chains.tsv flow/scripts/scan_reorder.tcl
-build/zrop/scan_chains_cts.tsv: build/zrop/5_cts.odb ;
-
 # The top's stream takes in the partitions' own.
 build/zrop/9_stream.hash: $(foreach partition,$(flow_partitions),build/$(partition)/final.gds)
 

@@ -15,9 +15,6 @@ SRAM = "fakeregfile_128x64"
 SRAM_MODEL = Path("rtl/sim/fakeregfile_128x64.sv")
 BENCH = Path("tests/scan_shift_tb.sv")
 SIMULATION_SECONDS = 3600
-# Levels whose clock-tree stage orders the chains again by clock leaf; their routed
-# databases follow that order.
-REORDERED_AT_CTS = ("zrop",)
 
 
 Failed = flat.Failed
@@ -64,13 +61,6 @@ def read_chains(path):
             raise Failed(f"{path}: chain {index} has gaps in its positions")
         chain["flops"] = [name for _, name in chain["flops"]]
     return chains
-
-
-def chain_file(level, stage):
-    """The chain table that the level's database at this stage follows."""
-    if stage == "final" and level in REORDERED_AT_CTS:
-        return f"build/{level}/scan_chains_cts.tsv"
-    return f"build/{level}/scan_chains.tsv"
 
 
 # CONNECTIVITY
@@ -187,7 +177,7 @@ def main():
         # NETLISTS
         levels_used = [args.level] + (list(PARTITIONS) if args.level == "zrop" else [])
         files = {level: write_netlist(level, stage, folder) for level in levels_used}
-        chains = {level: read_chains(chain_file(level, stage)) for level in levels_used}
+        chains = {level: read_chains(f"build/{level}/scan_chains.tsv") for level in levels_used}
         parsed = {}
         texts = {}
         for level, path in files.items():

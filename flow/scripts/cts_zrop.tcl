@@ -213,9 +213,3 @@ puts "TRUNK $delay_count delay stages of $delay_buffer"
 # Hold before repair, for the record of the trunk.
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
   -digits 1 > $build/reports/cts_trunk_hold.rpt
-
-# SCAN ORDER
-# With the tree built, each chain visits its flops leaf by leaf (flow/scripts/scan_reorder.tcl).
-source flow/scripts/scan_reorder.tcl
-reorder_scan_chains
-estimate_parasitics -placement
