@@ -7,10 +7,11 @@ Saltation-ZROP is handed to chip integration as three hardened levels: the top `
 be opened and timed flat. What the block does at its ports is given in *Saltation-ZROP interface*, and the plan
 behind the figures below in *Saltation-ZROP specification*.
 
-The block is not signed off. Every level gives SIGNOFF PASS alone, and the open items are listed at the end.
-Figures name the run that made them. ``zrop_bank-final``, ``zrop_ingress-final`` and ``zrop-final`` are the
-sign-off runs of the current routed databases, and the ``make`` targets are the project's own checks on the same
-databases.
+These notes describe release 1.0 (tag ``v1.0``, commit d93cc5b). One ``make signoff`` from a clean clone of that
+commit rebuilt every level and gave SIGNOFF PASS at each, and the own scripts passed; two misses of the own
+floorplan check are listed at the end. Figures name the run that made them. ``zrop_bank-final``,
+``zrop_ingress-final`` and ``zrop-final`` are that run's sign-off runs, and the ``make`` targets are the project's
+own checks on the same databases.
 
 Outline
 -------
@@ -159,38 +160,38 @@ the difference out of its own side of each budget.
      - FF
      - Run
    * - ``clk_core``
-     - mean arrival at the top's registers
-     - 347.2 ps
-     - 268.4 ps
-     - 225.5 ps
+     - mean arrival at the top's port registers
+     - 380.9 ps
+     - 293.0 ps
+     - 245.0 ps
      - ``zrop-final``
    * - ``clk_core``
      - mean arrival at each partition instance, flat
-     - 347.7 to 369.7 ps
+     - 365.8 to 374.5 ps
      - --
-     - 224.9 to 240.7 ps
+     - 232.0 to 248.9 ps
      - ``make port-budgets``
    * - ``clk_core``
      - latest insertion delay, flat with OCV
-     - 418.4 ps
+     - 421.5 ps
      - --
-     - --
+     - 276.3 ps
      - ``make insertion-report``
    * - ``clk_core``
      - skew of all registers and SRAM clock pins, flat with OCV
-     - 119.2 ps (open)
+     - 89.8 ps
      - --
-     - --
+     - 67.5 ps
      - ``make insertion-report``
    * - ``clk_ring``
-     - mean arrival at the ring node's registers
-     - 66.7 ps
-     - 50.4 ps
-     - 41.4 ps
+     - mean arrival at the ring node's port registers
+     - 67.0 ps
+     - 50.6 ps
+     - 41.6 ps
      - ``zrop-final``
 
-The top's trunk reaches the five partition clock pins within 10.7 ps at SS (*Routed top and its sign-off*, on
-placement estimates), and each partition builds its own tree to 200 ps. The two clocks meet only at the ring
+The top's trunk reaches the five partition clock pins within 11.1 ps at SS, routed and extracted, after the
+final stage's clock trim, and each partition builds its own tree to 200 ps. The two clocks meet only at the ring
 crossing, whose paths are bounded to one core period without clock latency and have no hold check.
 
 Resets
@@ -334,8 +335,8 @@ Some figures rest on models that are not sign-off quality, and are estimates:
   are the top's Liberty views.
 - Flat timing, the insertion report and the port budgets in flat timing read the partitions' own netlists and
   parasitics. They rest on the SRAM view alone.
-- The pin-matching figure of the top's trunk (10.7 ps) comes from placement estimates. Routed and extracted, the
-  pins were 22.6 ps apart on the signed-off top.
+- The pin-matching figure of the top's trunk (11.1 ps) comes from the final stage's own extraction, with the
+  partitions' abstracts.
 
 Open items
 ----------
@@ -347,28 +348,17 @@ Open items
      - Figure
      - Limit
      - Run
-   * - skew of the whole ``clk_core`` tree, flat at SS with OCV
-     - 119.2 ps (66.2 ps without OCV) on the signed-off top. The current flow trims the clock on the routed top,
-       and a trial top of that flow gives 89.9 ps, but it has no whole sign-off run yet.
-     - 100 ps
-     - ``make insertion-report``
-   * - mid street between bank 0 and bank 1
-     - 12.02 um on the routed top. The floorplan now rounds the street down, and the placed top of the current flow
-       has 11.98 um, but that flow does not yet reach a routed top.
-     - 12 um
-     - ``make own-checks``
+   * - scan chains of the ingress
+     - three chains of 1,302 flops each; the specification gives the ingress three of the sixteen chains
+     - 1,300 a chain
+     - ``make check-floorplan-zrop_ingress``
    * - scan chains of the top
      - four core-clock chains of 1,321 flops each; the sixteen scan ports fix the count of chains
      - 1,300 a chain
      - ``make check-floorplan-zrop``
-   * - the top's current flow
-     - its final stage stopped in the whole run (``DRT-1231``) and completed in a trial once the ECO's new cells
-       were padded; no whole ``make signoff`` has run on it, and the views above are of the top signed off on
-       22 December
-     - --
-     - ``make signoff``
 
-All stand in the sign-off's open items, but the last, which is a stopped run. The flat check of the port budgets also shows the top over its share at
-the ingress's hit ports, at bank 0's read data and at ``scan_out``, and below zero for hold at the banks' read
-data and the ingress's hit data (*Partition port budgets*, In flat timing). No flat slack is negative there, so
-these are not open items.
+Both stand in the sign-off's open items. Every other target passed in the whole ``make signoff`` of 23 December
+(commit d93cc5b), which is release 1.0: flat skew 89.8 ps at SS with OCV against 100 ps, insertion 421.5 ps
+against 595 ps, and the mid street 11.98 um against 12 um. The flat check of the port budgets also shows the top
+over its share at some ports and below zero for hold at others (*Partition port budgets*, In flat timing). No
+flat slack is negative there, so these are not open items.

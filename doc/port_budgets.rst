@@ -175,8 +175,8 @@ The edge is where the net that crosses it meets the partition's cells. That net 
 from its driver to every load, so an input is read at its loads inside the partition and an output at
 its driver inside the partition. Times count from the mean ``clk_core`` arrival at the instance's own
 registers (SRAM clock pins left out), which is the reference of the partition's SDC. At SS the means
-are 347.7 ps for ``u_bank0``, 369.7, 366.5 and 363.3 ps for ``u_bank1`` to ``u_bank3`` and 360.9 ps
-for ``u_ingress``.
+are 373.2 ps for ``u_bank0``, 368.7, 365.8 and 368.3 ps for ``u_bank1`` to ``u_bank3`` and 374.5 ps
+for ``u_ingress`` (the whole ``make signoff`` of 23 December).
 
 For setup, at SS:
 
@@ -202,22 +202,20 @@ its partition side is measured. The session must find that net without a load, o
 
 .. include:: port_budgets_flat.rst
 
-What the table shows:
+What the table shows, for the databases of the whole ``make signoff`` of 23 December:
 
 - Every partition side is inside its budget. The largest uses are at the ingress's reset and tile
-  control inputs (431 ps of 606), its bank readies (408 ps of 606) and the banks' read data (380 ps
-  of 606).
-- The top is over its budget at the ingress's hit ports, with 518 to 544 ps against 510 for the
-  data and up to 548 ps against 540 for valid and ready. On the worst data path (``hit2_data[48]``
-  at SS) the top's 470 ps start from the late clock of its reference register, 21 ps after the
-  ingress's mean, and a hold buffer of 28 ps sits in front of the top's input buffer, which the
-  derivation above did not allow for.
-- The top is over its budget at bank 0's read data (576 ps against 570), which runs from the north
-  row to slice 0 in the hub, and at every ``scan_out`` (up to 788 ps). The top times scan_out
-  against its own 590 ps at the south edge, although it has no use in function mode.
-- For hold, the top's margin is below zero at the read data of every bank (down to -25.3 ps), at the
-  ingress's hit data (-13.5 ps) and valid (-1.0 ps), and at bank 0's ``drain_done`` and counters.
-  The partitions' own margins cover each of them, and no group's flat hold slack is below 8 ps.
+  control inputs (432 ps of 606), its bank readies (385 to 424 ps of 606) and the banks' read data
+  (up to 380 ps of 606).
+- The top is over its budget at the ingress's hit ports, with 524 to 525 ps against 510 for the
+  data, 552 to 553 ps against 540 for valid and 541 to 542 ps against 540 for ready, and at every
+  ``scan_out`` (up to 808 ps). The top times ``scan_out`` against its own 590 ps at the south edge,
+  although it has no use in function mode. Bank 0's read data, over its share on 22 December, is
+  now inside it.
+- For hold, the top's margin is below zero at the read data of banks 1 to 3 (down to -49.9 ps), at
+  the ingress's hit data (-14.3 ps) and valid (-1.8 ps), at the banks' ``drain_done`` and counters,
+  and at the ingress's bank channels 0 and 3. The partitions' own margins cover each of them, and no
+  group's flat hold slack is below 7 ps.
 
 No flat slack is negative, so these overruns cost nothing in the flat design. They do mean that a
 partition signed off alone against its SDC does not prove the hop, and flat timing stays the

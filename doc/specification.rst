@@ -620,25 +620,27 @@ inverts at each stage of a chain, and the scan shift simulation allows for it.
      - bank
      - ``clk_core``
      - 0 to 7, bank b on 2b and 2b+1
-     - 1,091 and 1,092 (trial run)
+     - 1,091 and 1,092
    * - 3
      - ingress
      - ``clk_core``
      - 8 to 10
-     - 1,386 to 1,387 (trial run)
+     - 1,302
    * - 4
      - top core logic
      - ``clk_core``
      - 11 to 14
-     - about 1,330 (estimate)
+     - 1,321
    * - 1
      - ring node
      - ``clk_ring``
      - 15
-     - about 130 (estimate)
+     - 128
 
-The partition figures are the stitched chains of the trial run through placement. The longest chain, in the
-ingress, takes under 14 us to load at 100 MHz.
+The figures are the stitched chains of the placed databases that the whole ``make signoff`` of 23 December built
+(``build/LEVEL/scan_chains.tsv``). The longest chains, the top's, take 13.2 us to load at 100 MHz. The plan
+puts each chain under about 1,300 flops, and the own floorplan check holds them to 1,300: the ingress's chains
+(3,906 flops in three) and the top's core chains (5,287 flops in four) are over it, and stand as open items.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``zrop_clock_gate``, with the test enable on ``scan_en`` so
 that every gated register shifts. They cover the valid-bit groups, the conflict queue, each entry and the output

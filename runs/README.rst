@@ -179,5 +179,55 @@ lines and what went unchecked.
      - --
      - core 84,457 um2
      - Stations in their streets and the clock trimmed on the routed top
+   * - top with scan order by clock leaf, commit 835f385, from the clean run's placement
+     - ``zrop``
+     - final stage, second clock round (failed, ``DRT-1231``)
+     - +50.4 (after the first clock round)
+     - 0
+     - -15.4 (before hold repair)
+     - 0
+     - --
+     - 511 hold buffers at the clock stage, against 3,830
+     - Scan order by clock leaf, and the whole sign-off run
+   * - the same, final stage with a retry on ``DRT-1231`` (trial only)
+     - ``zrop``
+     - final stage, then flat timing and insertion
+     - +38.7 (flow), +45.4 flat
+     - 0
+     - +10.1 (flow), +4.8 flat
+     - 0
+     - --
+     - 589 hold buffers at the top, 1.2% of its cell area
+     - Scan order by clock leaf, and the whole sign-off run
+   * - ``make signoff`` from a clean clone at d93cc5b, then ``--release``
+     - ``zrop_bank``
+     - SIGNOFF PASS, release PASS
+     - +214.8
+     - 0
+     - +12.5
+     - --
+     - clean
+     - core 8,248 um2, 53.7%
+     - Scan order by clock leaf, and the whole sign-off run
+   * - the same
+     - ``zrop_ingress``
+     - SIGNOFF PASS, release PASS
+     - +168.6
+     - 0
+     - +4.4
+     - --
+     - clean
+     - core 9,492 um2, 51.4%
+     - Scan order by clock leaf, and the whole sign-off run
+   * - the same
+     - ``zrop``
+     - SIGNOFF PASS, release PASS
+     - +48.8 (+56.5 flat)
+     - 0
+     - +7.0 (+6.5 flat)
+     - 0
+     - clean
+     - core 84,457 um2, 55.3%
+     - Scan order by clock leaf, and the whole sign-off run
 
 The sign-off figures of the whole runs are kept in ``signoff.csv``, which the command writes with ``--record``.

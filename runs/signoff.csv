@@ -1,18 +1,18 @@
 name,figure,value
 zrop-final,bench_hits_per_kcycle,4000
-zrop-final,cell_area_um2,3896.56
+zrop-final,cell_area_um2,3930.78
 zrop-final,core_area_um2,84457.2
 zrop-final,die_area_um2,84887.8
 zrop-final,excepted_endpoints,200
 zrop-final,exceptions,16
-zrop-final,hold_slack_ns,0.000538
+zrop-final,hold_slack_ns,0.007037
 zrop-final,max_delays_ns,1.176
 zrop-final,period_ns,1.176
-zrop-final,power_mw,272.029
-zrop-final,setup_slack_ns,0.049043
+zrop-final,power_mw,272.321
+zrop-final,setup_slack_ns,0.04879
 zrop-final,synth_cells,19952
 zrop-final,timed_endpoints,23815
-zrop-final,wire_length_um,184335
+zrop-final,wire_length_um,185849
 zrop_bank-final,bench_hits_per_kcycle,4000
 zrop_bank-final,cell_area_um2,2146
 zrop_bank-final,core_area_um2,8248.31

@@ -11,12 +11,13 @@ The block is built for ASAP7 at 850 MHz (1.176 ns) in three levels: the top `zro
 times (issue stage, conflict queue, valid bits and a read-compare-write pipeline over eight `fakeregfile_128x64`
 SRAMs). About 107,000 cells and 32 SRAMs sit on an L-shaped outline whose northeast quarter is blocked.
 
-![The routed top of 22 December: the ingress and bank 0 in the north row, banks 1 to 3 in the south row with their cells and SRAM outlines, the hub with the S2 stations at its southeast corner, the streets and the blocked quarter](runs/img/zrop.png)
+![The routed top of the whole sign-off run of 23 December: the ingress and bank 0 in the north row, banks 1 to 3 in the south row with their cells and SRAM outlines, the hub with the S2 stations at its southeast corner, the streets and the blocked quarter](runs/img/zrop.png)
 
-The picture is the routed top of 22 December with its partitions' placed cells and SRAM outlines, drawn from the
-DEFs by `make images-zrop` (run record *Routed top and its sign-off*). The top's first global route is pictured
-in `runs/img/zrop-grt.png`, and the partitions, from their earlier runs with LVT clock trees, in
-`runs/img/zrop_bank.png` and `runs/img/zrop_ingress.png`.
+The picture is the routed top of the whole `make signoff` of 23 December (commit d93cc5b) with its partitions'
+placed cells and SRAM outlines, drawn from the DEFs by `make images-zrop` (run record *Scan order by clock leaf,
+and the whole sign-off run*). The top's first global route is pictured in `runs/img/zrop-grt.png`, and the
+partitions, from their earlier runs with LVT clock trees, in `runs/img/zrop_bank.png` and
+`runs/img/zrop_ingress.png`.
 
 The notes in `doc/` are the specification (*Saltation-ZROP specification*), the ports and registers
 (*Saltation-ZROP interface*), the partitions' port budgets, the design review with its tests and the notes for
@@ -25,47 +26,50 @@ in `runs/`.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not made. Each level gave SIGNOFF PASS on its own on 22 December
-(`zrop_bank-final`, `zrop_ingress-final` and `zrop-final`, recorded in `runs/signoff.csv`), with flat timing, the
-scan shift through all sixteen chains and the hold-buffer and SLVT targets passing. A whole `make signoff` from a
-clean clone rebuilt both partitions byte for byte, and their sign-off runs on that build passed again with the
-same figures, but the top's flow stopped in its final stage: the ECO's repair round left a flop's scan input
-without an access point (`DRT-1231`). With the ECO's new cells padded (commit 724d908), a trial of that stage on a
-copy of the clean run's routed top completed, and on it the flat skew at SS with OCV is 89.9 ps (insertion
-421.5 ps) and flat timing passes (func setup +59.7 ps at SS, hold +6.6 ps at FF in both modes). No whole
-`make signoff` has run on that flow yet, and the top that stands signed off is the one of 22 December (run record
-*Stations in their streets and the clock trimmed on the routed top*).
+Release 1.0 is signed off: tag `v1.0` marks commit d93cc5b. One `make signoff` from a clean clone of that commit,
+with an empty `build/` and the pinned thread counts, rebuilt every level to GDS and gave SIGNOFF PASS at
+`zrop_bank-final`, `zrop_ingress-final` and `zrop-final`. The own scripts passed in the same run: scan shift
+through all sixteen chains, the four-state reset, the uncontended latency, flat timing across both levels, the
+insertion and skew report and the own targets. `signoff run --release` then passed at every level on that
+build. The run is recorded in `runs/signoff.csv`, the run table and the run record *Scan order by clock leaf,
+and the whole sign-off run*.
+
+Two misses stand in `signoff/pending`, both from the own floorplan check: the ingress's three chains hold 1,302
+flops each and the top's four core chains 1,321 each, against the check's 1,300 a chain. The specification fixes
+the chains of each level and the frozen RTL the flops, so neither can be met without a change to one of them.
 
 The RTL is frozen at commit 903be17. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named, on 22 December 2026 unless marked as the current flow's (23 December).
-Partition figures rest on the SRAM's typical-only Liberty view, derated at each corner, and the top's on the
-partitions' abstracts, so both are estimates where they involve the SRAMs or the top.
+Figures come from the whole `make signoff` of 23 December at commit d93cc5b: its sign-off runs `zrop_bank-final`,
+`zrop_ingress-final` and `zrop-final`, and its own scripts, unless another run is named. Partition figures rest on
+the SRAM's typical-only Liberty view, derated at each corner, and the top's on the partitions' abstracts, so both
+are estimates where they involve the SRAMs or the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk_core` | 850 MHz (1.176 ns) | setup +214.8 ps bank, +168.6 ps ingress, +49.0 ps top at SS; flat +39.1 ps, and +59.7 ps on the trial top of the current flow | `zrop_bank-final`, `zrop_ingress-final`, `zrop-final`, `make flat-timing` |
-| Hold at FF, both modes | 0 ps | +12.5 ps bank, +4.4 ps ingress (shift), +0.5 ps top (shift, the ring chain's scan input, which the current flow now repairs); flat +0.5 ps (shift), and +6.6 ps on the trial top of the current flow | the same |
+| Clock, `clk_core` | 850 MHz (1.176 ns) | setup +214.8 ps bank, +168.6 ps ingress, +48.8 ps top at SS; flat +56.5 ps | `zrop_bank-final`, `zrop_ingress-final`, `zrop-final`, `make flat-timing` |
+| Hold at FF, both modes | 0 ps | +12.5 ps bank, +4.4 ps ingress (shift), +7.0 ps top; flat +6.5 ps in both modes | the same |
 | Throughput | 4,000 hits a kilocycle | 4,000 | `make sim`, workload run |
 | Uncontended latency | 13 cycles | 11 on all 16 port and bank pairs | `make latency` |
-| Cells | about 106,000 | 106,873 at synthesis; 124,733 routed, flat: 77,009 logic, 18,050 scan flops, 15,666 hold buffers, 6,982 repeaters, 2,918 clock tree, 2,054 tie cells, 2,047 port buffers and 7 other flops (taps, fill and decap not counted) | *Cell count at synthesis*, `make cell-breakdown` |
+| Cells | about 106,000 | 106,873 at synthesis; 125,161 routed, flat: 77,009 logic, 18,050 scan flops, 15,883 hold buffers, 6,905 repeaters, 3,206 clock tree, 2,054 tie cells, 2,047 port buffers and 7 other flops (taps, fill and decap not counted) | *Cell count at synthesis*, `make cell-breakdown` |
 | Bank utilization | 54% within 2 points | 53.7% | `zrop_bank-final` |
 | Ingress utilization | 52% within 2 points | 51.4% | `zrop_ingress-final` |
-| Partition clock latency | 200 ps within 10 ps | 193.5 ps bank, 198.1 ps ingress | `zrop_bank-final`, `zrop_ingress-final` |
+| Partition clock latency | 200 ps within 10 ps | 193.5 ps bank, 198.1 ps ingress, the mean at the port registers at SS | `zrop_bank-final`, `zrop_ingress-final` |
 | SRAM clock pins ahead of the flops | 15 ps | -3.3 to 13.0 ps at SS | *Partition clock trees of SLVT buffers, at 200 ps* |
-| Insertion delay, flat | 595 ps | 418.4 ps; 421.5 ps on the trial top of the current flow | `make insertion-report` |
-| Skew, flat with OCV | 100 ps | 119.2 ps; 89.9 ps on the trial top of the current flow | `make insertion-report` |
-| Partition pins of the top's trunk | within 15 ps | 22.6 ps routed and extracted at SS (10.7 ps on placement estimates); 11.2 ps after the current flow's clock trim, not signed off | *Routed top and its sign-off*, *Stations in their streets and the clock trimmed on the routed top* |
+| Insertion delay, flat | 595 ps | 421.5 ps at SS with OCV (276.3 ps at FF) | `make insertion-report` |
+| Skew, flat with OCV | 100 ps | 89.8 ps at SS (38.4 ps without OCV; 67.5 ps at FF) | `make insertion-report` |
+| Partition pins of the top's trunk | within 15 ps | 11.1 ps after the final stage's clock trim, routed and extracted at SS | the top's final stage |
 | IR drop | 1% a partition, 2% top, 3% together | 0.81% bank, 0.26% ingress, 1.58% top; 2.39% together, with 7.7 mW an SRAM (the model's own 4.7 mW and the specification's 3 mW that the limits add), which is pessimistic | the three sign-off runs, `make own-checks` |
-| Hold buffers | under 10% of cell area | 6.6% flat | `make own-checks` |
-| SLVT cells | 28% at most | 13.0% flat | `make own-checks` |
-| Plain channels | 12 um at most | 12.02 um between bank 0 and bank 1 on the routed top (open); 11.98 um on the current flow's placed top | `make own-checks`, `make check-floorplan-zrop` |
+| Hold buffers | under 10% of cell area | 6.67% flat | `make own-checks` |
+| SLVT cells | 28% at most | 13.1% flat | `make own-checks` |
+| Plain channels | 12 um at most | 11.98 um between bank 0 and bank 1 on the routed top | `make own-checks` |
+| Scan chains | under about 1,300 flops each | bank 1,091 and 1,092, ingress 1,302, top core 1,321, ring 128 (ingress and top core open) | `make check-floorplan` |
 | DRC, LVS, routing | clean | clean at every level | the three sign-off runs |
 | Scan shift | every chain | 16 chains, 18,050 flops at the top | `make scan-shift` |
-| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, bank 28 and 19, ingress 29 and 19 | *Mutants and coverage* |
-| Coverage | 90% of lines and branches | 100% at every level | *Mutants and coverage*, CI |
+| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, bank 28 and 19, ingress 29 and 19 | the three sign-off runs |
+| Coverage | 90% of lines and branches | 100% at every level | the three sign-off runs, CI |
 
 ## Tools
 
