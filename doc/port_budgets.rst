@@ -213,7 +213,7 @@ What the table shows, for the databases of the whole ``make signoff`` of 23 Dece
   although it has no use in function mode. Bank 0's read data, over its share on 22 December, is
   now inside it.
 - For hold, the top's margin is below zero at the read data of banks 1 to 3 (down to -49.9 ps), at
-  the ingress's hit data (-14.3 ps) and valid (-1.8 ps), at the banks' ``drain_done`` and counters,
+  the ingress's hit data (-14.3 ps) and valid (-1.8 ps), at the ``drain_done`` and counters of banks 1 and 2,
   and at the ingress's bank channels 0 and 3. The partitions' own margins cover each of them, and no
   group's flat hold slack is below 7 ps.
 

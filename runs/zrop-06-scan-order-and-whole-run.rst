@@ -95,12 +95,16 @@ skew at FF with OCV, for the record             67.5 ps                 77.8 ps
 ==============================================  ======================  ======================
 
 Both tops pass, but the order by leaf leaves 2 ps of the skew limit. Its worst flat hold is from the port
-``hit2_data[48]`` to a skid register in the ingress, which follows the ingress's clock pin and not the scan order.
-Its partition clock pins came out further apart, with bank 0's pin 14.7 ps after the earliest. So the order by leaf needs the clock trim to land the pins
-closer before it can replace the stitched order. The retry was written for the trial only. Both changes alter
-the top's clock-tree and final stages, and the whole run below had started on the stitched order (d93cc5b)
-before the retry was seen to work, so neither is in the flow. The order by leaf is commit 835f385, and the
-retry wraps ``detailed_route`` in ``eco_round``.
+``hit2_data[48]`` to a skid register in the ingress, which follows the ingress's clock pin and not the scan
+order. Its partition clock pins came out further apart, with bank 0's pin 14.7 ps after the earliest, so the
+order by leaf needs the clock trim to land the pins closer before it can replace the stitched order. Both
+changes alter the top's clock-tree and final stages, and the whole run below had started on the stitched order
+(d93cc5b) before the retry was seen to work, so neither is in the flow. The order by leaf is commit 835f385. The
+retry was written in the trial's copy of flow/scripts/final_zrop.tcl and is not committed: it put the ECO round's
+``detailed_route`` in a loop of at most five tries, and on ``DRT-1231`` took the last pin name from the stage's
+log, moved that cell one site (54 nm) towards a row gap of at least two sites, destroyed the wires of its nets
+between ``global_route -start_incremental`` and ``-end_incremental``, and ran ``pin_access`` again. Reading the
+name from the log is fragile; a committed version should find the pin from the database instead.
 
 The whole run
 -------------
