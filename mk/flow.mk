@@ -114,10 +114,10 @@ build/$(1)/reports/place_timing.rpt build/$(1)/reports/place_summary.rpt &: buil
 flow_route_inputs_$(1) := $$(flow_inputs_$(1)) $(wildcard flow/$(1)/route.mk) flow/scripts/clock_arrivals.tcl
 
 build/$(1)/5_cts.hash: flow-always build/$(1)/placed.odb build/$(1)/1_synth.sdc $$(flow_route_inputs_$(1)) \
-		flow/scripts/clock_tree.tcl flow/scripts/clock_balance.tcl $(wildcard flow/scripts/cts_$(1).tcl)
+		build/$(1)/scan_chains.tsv flow/scripts/scan_reorder.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_balance.tcl $(wildcard flow/scripts/cts_$(1).tcl)
 	$$(call flow_hash)
 
-build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
+build/$(1)/5_cts.odb build/$(1)/scan_chains_cts.tsv &: build/$(1)/5_cts.hash
 	$(call flow_run,$(1),clock_tree.tcl,5_cts) FLOW_CORNERS='slow fast'
 
 build/$(1)/6_grt.hash: flow-always build/$(1)/5_cts.odb build/$(1)/1_synth.sdc $$(flow_route_inputs_$(1)) \

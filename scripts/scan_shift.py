@@ -63,6 +63,14 @@ def read_chains(path):
     return chains
 
 
+def chain_file(level, stage):
+    """The chain table that the level's database at this stage follows: the clock-tree
+    stage orders every level's chains again by clock leaf."""
+    if stage == "final":
+        return f"build/{level}/scan_chains_cts.tsv"
+    return f"build/{level}/scan_chains.tsv"
+
+
 # CONNECTIVITY
 class Level(netlist.Connectivity):
     def chain_inversions(self, chain):
@@ -177,7 +185,7 @@ def main():
         # NETLISTS
         levels_used = [args.level] + (list(PARTITIONS) if args.level == "zrop" else [])
         files = {level: write_netlist(level, stage, folder) for level in levels_used}
-        chains = {level: read_chains(f"build/{level}/scan_chains.tsv") for level in levels_used}
+        chains = {level: read_chains(chain_file(level, stage)) for level in levels_used}
         parsed = {}
         texts = {}
         for level, path in files.items():

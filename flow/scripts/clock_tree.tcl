@@ -139,6 +139,13 @@ if {[info exists ::env(FLOW_CLOCK_LATENCY)]} {
 
 level_hook cts
 
+# SCAN ORDER
+# With the tree built, each chain visits its flops leaf by leaf (flow/scripts/scan_reorder.tcl),
+# so that a chain link seldom crosses from one leaf to another and needs no hold buffer.
+source flow/scripts/scan_reorder.tcl
+reorder_scan_chains
+estimate_parasitics -placement
+
 # REPAIR
 # Setup, then hold at both corners with a margin, on the tree as placed.
 bound_scan_inputs

@@ -6,8 +6,11 @@
 export FLOW_CLOCK_LATENCY = 200
 
 # REPAIR
+# The hold margin covers what the routed and extracted partition loses against the
+# placement and global-route estimates (7.5 ps in the bank, 4.6 ps in the ingress), and
+# the 4 to 6 ps that a partition's paths lose in flat timing against the partition alone.
 export FLOW_SETUP_MARGIN = 10
-export FLOW_HOLD_MARGIN = 20
+export FLOW_HOLD_MARGIN = 15
 
 # STREAM
 # The SRAM ships no layout.
