@@ -116,6 +116,16 @@ $trunk_buffer setPlacementStatus PLACED
 # scales with the corner as theirs does. A long bare wire hardly shrinks at the fast
 # corner, while the flops' side does.
 set repeater_pitch [expr {round(45.0 * $dbu)}]
+set partition_boxes [lmap pin $partition_pins {[[sta::sta_to_db_pin $pin] getInst] getBBox}]
+proc over_partition {x y} {
+  global partition_boxes
+  foreach box $partition_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 set start_x [lindex $root_location 0]
 set start_y [expr {[lindex $root_location 1] + round(1.08 * $dbu)}]
 set index 0
@@ -135,6 +145,12 @@ foreach pin $partition_pins {
     } else {
       set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($along - abs($end_y - $start_y))}]
       set y $end_y
+    }
+    # The top has no rows over a partition, so a repeater there would be legalized far
+    # off its run.
+    if {[over_partition $x $y]} {
+      error [format "trunk repeater %d to %s falls over a partition at (%.2f, %.2f) um" $step \
+        [get_full_name $pin] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     set net [odb::dbNet_create $block clknet_trunk_${index}_$step]
     $net setSigType CLOCK

@@ -4,22 +4,44 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-proc box_of {name} {
-  return [[[ord::get_db_block] findInst $name] getBBox]
+# ROWS
+# The partitions are sorted into the south row (the ingress's) and the north row by
+# their places, west to east.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "zrop_ingress"} {
+    set ingress_box [$inst getBBox]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
 }
+set south_row {}
+set north_row {}
+foreach item [lsort -integer -index 0 $partitions] {
+  set inst [lindex $item 1]
+  if {[[$inst getBBox] yMin] < [$ingress_box yMax]} {
+    lappend south_row $inst
+  } else {
+    lappend north_row $inst
+  }
+}
+set south_top [$ingress_box yMin]
+set mid_bottom [$ingress_box yMax]
+set mid_top [[[lindex $north_row 0] getBBox] yMin]
 
 # CUTS
-# Each cut is a vertical line across a street. A net counts once on each horizontal
-# layer whose global-route guide crosses the line, against the tracks that the street
-# offers on that layer after the router's 25% adjustment.
-set south_top [[box_of u_bank1] yMin]
-set mid_bottom [[box_of u_bank1] yMax]
-set mid_top [[box_of u_bank0] yMin]
-set cuts [list \
-  "south street, hub to bank 1" [[box_of u_bank1] xMin] 0 $south_top \
-  "south street, bank 1 to bank 2" [[box_of u_bank2] xMin] 0 $south_top \
-  "south street, bank 2 to bank 3" [[box_of u_bank3] xMin] 0 $south_top \
-  "mid street, ingress to bank 0" [[box_of u_bank0] xMin] $mid_bottom $mid_top]
+# Each cut is a vertical line across a street at a partition's west edge. A net counts
+# once on each horizontal layer whose global-route guide crosses the line, against the
+# tracks that the street offers on that layer after the router's 25% adjustment.
+set cuts {}
+foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
+  lappend cuts "south street, [$west getName] to [$east getName]" [[$east getBBox] xMin] 0 $south_top
+}
+lappend cuts "mid street, ingress to hub" [$ingress_box xMax] $mid_bottom $mid_top
+foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
+  lappend cuts "mid street, [$west getName] to [$east getName]" [[$east getBBox] xMin] $mid_bottom $mid_top
+}
 
 set report [open $build/reports/streets.rpt w]
 puts $report "street cut: nets crossing / usable tracks on M2, M4, M6"
@@ -39,7 +61,7 @@ foreach {label x low high} $cuts {
       dict lappend nets $layer [$net getName]
     }
   }
-  set line [format "%-32s" $label]
+  set line [format "%-36s" $label]
   foreach layer {M2 M4 M6} {
     set used [llength [lsort -unique [dict get $nets $layer]]]
     set tracks [expr {int(0.75 * ($high - $low) / [[$tech findLayer $layer] getPitch])}]

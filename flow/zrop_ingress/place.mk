@@ -1,12 +1,15 @@
 # FLOORPLAN
 export FLOW_UTILIZATION = 0.52
-# The routed ingress grew 6% from the scan netlist (4,632 to 4,907 um2), and 15% left it at
-# 47.7% utilization.
-export FLOW_GROWTH = 0.06
+# With the chains ordered by clock leaf, the ingress's cells grew under 1% from the scan
+# netlist to the clock-tree stage (4,639 to 4,666 um2).
+export FLOW_GROWTH = 0.01
 
-# The top's north row, beside bank 0, sets the height. The row runs from the mid
-# street at y = 167.04 um to 2.16 um below the die's north edge.
-export FLOW_HEIGHT = 142.5
+# The ingress stands in the top's south row beside the banks, so it is no taller than a
+# bank, whose height its SRAM columns set.
+export FLOW_HEIGHT = 135.0
+
+# The banks of the top's north row, whose lanes leave by the north edge.
+export FLOW_NORTH_BANKS = 0 1
 
 # PLACEMENT
 # A partition routes on M2 to M6, under the top's M7 signals and M8/M9 supply.
