@@ -42,21 +42,41 @@ check-floorplan: $(addprefix check-floorplan-,$(checks_levels)) check-floorplan-
 check-floorplan-%: build/%/placed.odb build/%/scan_chains.tsv
 	$(checks_openroad) scripts/check_floorplan.py $*
 
-# A bank with its SRAMs turned outward, a port on the north edge, wrong settings and a
-# chain of a missing flop. Every item must fail, and the target fails if one passes.
+# Each bad case must fail, and fail for its own reasons alone. The bank turns its SRAMs outward,
+# puts a port on the north edge, carries wrong settings and a chain of 1,351 flops. The top in
+# the 1.1 arrangement brings clk_core in below bank 2 and spreads its core chains over one to
+# three flops. The top in the 1.0 arrangement fails on the arrangement alone.
 checks_bad := tests/cases/floorplan
+checks_bad_log = $(checks_out)/floorplan_bad_$(1).log
+checks_bad_run = ! $(checks_openroad) scripts/check_floorplan.py $(2) --pending /dev/null > $(checks_bad_log) 2>&1 || \
+	{ cat $(checks_bad_log); echo "check_floorplan.py passed the bad $(1) case"; exit 1; }
+checks_bad_expect = grep -q $(2) $(checks_bad_log) || { grep '^FAIL\|^PASS' $(checks_bad_log); \
+	echo "check_floorplan.py on the bad $(1) case gave no line $(2)"; exit 1; }
+
 check-floorplan-bad:
 	@mkdir -p $(checks_out)
-	@! $(checks_openroad) scripts/check_floorplan.py zrop_bank --def $(checks_bad)/zrop_bank_bad.def \
-		--settings $(checks_bad)/zrop_bank_bad.mk --chains $(checks_bad)/zrop_bank_bad_chains.tsv \
-		--pending /dev/null > $(checks_out)/floorplan_bad.log 2>&1 || \
-		(cat $(checks_out)/floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1)
-	@grep '^FAIL\|^PASS' $(checks_out)/floorplan_bad.log
-	@for item in utilization pins macros chains layers; do \
-		grep -q "^FAIL  $$item" $(checks_out)/floorplan_bad.log || \
-			{ echo "check_floorplan.py did not fail $$item on the bad floorplan"; exit 1; }; \
-	done
-	@echo "check_floorplan.py failed the bad floorplan on every item, as it must"
+	@$(call checks_bad_run,bank,zrop_bank --def $(checks_bad)/zrop_bank_bad.def \
+		--settings $(checks_bad)/zrop_bank_bad.mk --chains $(checks_bad)/zrop_bank_bad_chains.tsv)
+	@grep '^FAIL\|^PASS' $(call checks_bad_log,bank)
+	@$(call checks_bad_expect,bank,'^FAIL  utilization .*FLOW_UTILIZATION is 0.60')
+	@$(call checks_bad_expect,bank,'^FAIL  pins .*hit_valid on north')
+	@$(call checks_bad_expect,bank,'^FAIL  macros .*turns its pins away from the spine')
+	@$(call checks_bad_expect,bank,'^FAIL  chains .*chain 0 holds 1351 flops')
+	@$(call checks_bad_expect,bank,'^FAIL  layers .*MAX_ROUTING_LAYER is M7')
+	@$(call checks_bad_expect,bank,'^CHECK FLOORPLAN zrop_bank: 0 passed. 5 failed$$')
+	@$(call checks_bad_run,clock,zrop --def $(checks_bad)/zrop_clock_bad.def --lef $(checks_bad)/zrop_partitions.lef \
+		--settings $(checks_bad)/zrop_top.mk --chains $(checks_bad)/zrop_clock_bad_chains.tsv)
+	@grep '^FAIL\|^PASS' $(call checks_bad_log,clock)
+	@$(call checks_bad_expect,clock,'^FAIL  pins .* 1 misplaced: clk_core at x = .* not below the hub')
+	@$(call checks_bad_expect,clock,'^FAIL  chains .*the clk_core chains hold 1 to 3 flops')
+	@$(call checks_bad_expect,clock,'^CHECK FLOORPLAN zrop: 6 passed. 2 failed$$')
+	@$(call checks_bad_run,rows,zrop --def $(checks_bad)/zrop_rows_bad.def --lef $(checks_bad)/zrop_partitions.lef \
+		--settings $(checks_bad)/zrop_top.mk --chains $(checks_bad)/zrop_rows_bad_chains.tsv)
+	@grep '^FAIL\|^PASS' $(call checks_bad_log,rows)
+	@$(call checks_bad_expect,rows,'^FAIL  arrangement .*the south row holds u_bank1.* not the ingress and two banks')
+	@$(call checks_bad_expect,rows,'^FAIL  arrangement .*the north row holds u_ingress.* not two banks')
+	@$(call checks_bad_expect,rows,'^CHECK FLOORPLAN zrop: 7 passed. 1 failed$$')
+	@echo "check_floorplan.py failed every bad case for its own reasons, as it must"
 
 # CI
 # Sources, the own simulations and the bank's placement run side by side, and each signoff run and each flow level

@@ -78,8 +78,9 @@ own-checks:
 # The ingress stands for every level, with every cell on SLVT and a quarter of its cell area in
 # hold buffers, and for both partitions' utilization. It is the routed ingress once there is one,
 # else the placed one, whose utilization fails for the routing alone as well. The drops add up to
-# 3.4% on VDD and 1.8% on VSS, and two partitions stand 20 um apart. Every check but the VSS drop
-# must fail, utilization on its figure too, and the VSS drop must pass.
+# 3.4% on VDD and 1.8% on VSS, two partitions stand 20 um apart, and the top's die is
+# 300 x 300 um. Every check but the VSS drop must fail, utilization on its figure too, and
+# the VSS drop must pass.
 own_checks_bad := $(own_checks_out)/own-bad
 own_checks_bad_source = build/zrop_ingress/$(or $(own_checks_stage),$(if $(wildcard build/zrop_ingress/final.odb),final,placed)).odb
 own-checks-bad:
@@ -94,7 +95,7 @@ own-checks-bad:
 		> $(own_checks_bad)/own_checks.log 2>&1 || \
 		{ cat $(own_checks_bad)/own_checks.log; echo "own_checks.py passed every bad input"; exit 1; }
 	@cat $(own_checks_bad)/own_checks.log
-	@for item in hold_buffers slvt_cells ir_drop_VDD utilization_bank utilization_ingress channels; do \
+	@for item in hold_buffers slvt_cells die_area ir_drop_VDD utilization_bank utilization_ingress channels; do \
 		grep -q "^FAIL  $$item " $(own_checks_bad)/own_checks.log || \
 			{ echo "own_checks.py did not fail $$item"; exit 1; }; \
 	done

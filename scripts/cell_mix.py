@@ -44,6 +44,8 @@ def main(path):
         if HOLD_NAME.match(inst.getName()) or DELAY_MASTER.match(master.getName()):
             hold += 1
             hold_area += size
+    die = block.getDieArea()
+    print(f"MIX die {die.dx() / per_micron:.3f} {die.dy() / per_micron:.3f}")
     for name, count in sorted(blocks.items()):
         print(f"MIX block {name} {count}")
     print(f"MIX cells {cells} area {area:.3f} slvt {slvt} hold {hold} hold_area {hold_area:.3f}")

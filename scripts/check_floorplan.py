@@ -1,5 +1,4 @@
 import argparse
-import fnmatch
 import os
 import re
 import sys
@@ -13,21 +12,25 @@ UTILIZATION_BAND = 2.0
 TOP_LAYER = {"zrop_bank": "M6", "zrop_ingress": "M6", "zrop": "M7"}
 SUPPLY_LAYERS = {"zrop_bank": ["M6"], "zrop_ingress": ["M6"], "zrop": ["M8", "M9"]}
 PARTITIONS = {"zrop_bank": 4, "zrop_ingress": 1}
+BANKS = 4
+NORTH_ROW_BANKS = (0, 1)                        # west to east, their lanes leave the ingress north
+KEY_BITS = 64                                   # readout slice of a bank
 CHAINS_IN_ALL = 16
-CHAIN_FLOPS_MOST = 1300
+CHAIN_FLOPS_MOST = 1350                         # 13.5 us a load at 100 MHz
+CHAIN_SPREAD_MOST = 1                           # flops between the chains of one clock at one level
 RING_CHAIN = ("scan_in[15]", "scan_out[15]")    # the top's shift constraints assume it
 PLAIN_CHANNEL_UM = 12.0
+SOUTH_STREET_UM = 20.0
+MID_STREET_UM = 12.0
+STREET_PLAY_UM = 1.0                            # the flow snaps the streets to the track grid
+ROW_MATCH_UM = 1.0                              # partitions whose south edges are this close share a row
+HUB_LEAST_UM = 40.0                             # the top's own cells, about 3,900 um2, at 72% beside a bank
+EDGE_GAP_UM = 2.16
+PLACE_STEP_UM = 0.432                           # partition origins, so an edge gap may grow by one step
+WEST_ROWS_LEAST_UM = 1.0
 SRAM = "fakeregfile_128x64"
 SRAMS_PER_BANK = 8
 UNCHAINED = ("sync_stage1", "release_stage")     # synchronizer first stages and reset synchronizers
-
-# Each rule is (port pattern, direction or None, edge). The first rule that matches a port binds.
-PIN_SIDES = {
-    "zrop": [("hit*", None, "west"), ("readout_*", None, "south"), ("ring_*", None, "south"),
-             ("clk_core", None, "south")],
-    "zrop_ingress": [("hit_*", None, "west"), ("*", "OUTPUT", "south")],
-    "zrop_bank": [("*", None, "south")],
-}
 
 PLATFORM = Path(os.path.expandvars("$FLOW_HOME/platforms/asap7"))
 
@@ -235,29 +238,120 @@ def edge_of(box, die, tolerance):
     return edges
 
 
-def pin_sides(block, level):
+def lane_bank(name, widths):
+    """The bank that an ingress lane bit serves, or None for another port."""
+    match = re.fullmatch(r"(bank_(?:valid|ready|drain|index|key))\[(\d+)\]", name)
+    if not match:
+        return None
+    width = widths[match[1]]
+    if width % BANKS:
+        raise Failed(f"{match[1]} has {width} bits, not a multiple of {BANKS} banks")
+    return int(match[2]) // (width // BANKS)
+
+
+def bus_widths(names):
+    widths = {}
+    for name in names:
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        if match:
+            widths[match[1]] = max(widths.get(match[1], 0), int(match[2]) + 1)
+    return widths
+
+
+def spine(block):
+    """The x span between the bank's two SRAM columns."""
+    die = block.getDieArea()
+    middle = (die.xMin() + die.xMax()) / 2
+    boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
+    west = [box.xMax() for box in boxes if box.xMin() + box.xMax() < 2 * middle]
+    east = [box.xMin() for box in boxes if box.xMin() + box.xMax() >= 2 * middle]
+    if not west or not east:
+        raise Failed("the bank has no two SRAM columns, so its spine cannot be found")
+    return um(max(west), block), um(min(east), block)
+
+
+def pin_rules(block, level):
+    """A function from a port's name to its edge and, where the rule gives one, the span along it."""
+    if level == "zrop_bank":
+        low, high = spine(block)
+        return lambda name: ("south", (low, high, "below the spine"))
+    if level == "zrop_ingress":
+        widths = bus_widths(bterm.getName() for bterm in block.getBTerms())
+
+        die = block.getDieArea()
+        corner = (um(die.xMax(), block) - 8.0, um(die.xMax(), block), "at the east corner")
+
+        def ingress_rule(name):
+            if name.startswith("hit_"):
+                return "west", None
+            if name == "clk_core":
+                return "south", corner
+            if lane_bank(name, widths) in NORTH_ROW_BANKS:
+                return "north", None
+            return "east", None
+        return ingress_rule
+    layout = Layout(block)
+    if layout.ingress is None:
+        raise Failed("no ingress is placed, so the hit pins have no span")
+    if layout.hub is None:
+        raise Failed("the south row holds no bank, so the hub cannot be found")
+    beside = (layout.ingress.y0, layout.ingress.y1, "beside the ingress")
+    below_hub = (*layout.hub, "below the hub")
+
+    def top_rule(name):
+        if re.match(r"hit[0-3]_", name):
+            return "west", beside
+        bit = re.fullmatch(r"readout_data\[(\d+)\]", name)
+        if bit:
+            bank = layout.bank(int(bit[1]) // KEY_BITS)
+            if bank in layout.south:
+                return "south", (bank.x0, bank.x1, f"below {bank.name}")
+        return "south", below_hub
+    return top_rule
+
+
+def pin_sides(block, level, settings):
     die = block.getDieArea()
     tolerance = block.getDbUnitsPerMicron() // 2
-    faults, judged = [], 0
+    rule_of = pin_rules(block, level)
+    faults, judged, misplaced, strays = [], 0, {}, 0
+    north = settings.get("FLOW_NORTH_BANKS")
+    if level == "zrop_ingress" and north is not None and north.split() != [str(bank) for bank in NORTH_ROW_BANKS]:
+        faults.append(f"FLOW_NORTH_BANKS is {north}, not {' '.join(map(str, NORTH_ROW_BANKS))}")
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
-        rule = next((rule for rule in PIN_SIDES[level] if fnmatch.fnmatchcase(name, rule[0])
-                     and rule[1] in (None, bterm.getIoType())), None)
-        if rule is None:
-            continue
+        edge, span = rule_of(name)
         judged += 1
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         if not boxes:
             faults.append(f"{name} is not placed")
+            strays += 1
             continue
-        edges = {edge for box in boxes for edge in edge_of(box, die, tolerance)}
-        if rule[2] not in edges:
-            faults.append(f"{name} on {'/'.join(sorted(edges)) or 'no edge'}, not {rule[2]}")
+        edges = "/".join(sorted({found for box in boxes for found in edge_of(box, die, tolerance)})) or "no edge"
+        if edge not in edges.split("/"):
+            misplaced.setdefault((re.sub(r"\[\d+\]$", "", name), edges, edge), []).append(name)
+            strays += 1
+            continue
+        if span is None:
+            continue
+        low, high, where = span
+        axis = "y" if edge in ("west", "east") else "x"
+        first = min(um(box.yMin() if axis == "y" else box.xMin(), block) for box in boxes)
+        last = max(um(box.yMax() if axis == "y" else box.xMax(), block) for box in boxes)
+        if first < low - 1e-3 or last > high + 1e-3:
+            faults.append(f"{name} at {axis} = {first:.2f} um, not {where} ({low:.2f} to {high:.2f} um)")
+            strays += 1
     if judged == 0:
-        raise Failed("no port matched the pin rules")
-    return not faults, f"{judged} ports judged" + (f"; {len(faults)} misplaced: {'; '.join(faults[:6])}" if faults else ", all on their edges")
+        raise Failed("the level has no signal port")
+
+    # Misplaced bits of one bus are reported together.
+    for (bus, found, wanted), ports in sorted(misplaced.items(), key=lambda item: -len(item[1])):
+        what = ports[0] if len(ports) == 1 else f"{len(ports)} bits of {bus}"
+        faults.append(f"{what} on {found}, not {wanted}")
+    return not faults, f"{judged} ports judged" + \
+        (f"; {strays} misplaced: {'; '.join(faults[:8])}" if faults else ", all on their edges and spans")
 
 
 # MACROS
@@ -301,49 +395,189 @@ def top_partitions(block):
     for name, count in PARTITIONS.items():
         if len(found.get(name, [])) != count:
             faults.append(f"{len(found.get(name, []))} instances of {name}, not {count}")
-    return not faults, "; ".join(faults) if faults else "four banks and the ingress, all in R0 with their ports south"
+    return not faults, "; ".join(faults) if faults else "four banks and the ingress, all in R0"
+
+
+# TOP ARRANGEMENT
+class Partition:
+    def __init__(self, inst, block):
+        self.inst = inst
+        self.name = inst.getName()
+        self.kind = "bank" if inst.getMaster().getName() == "zrop_bank" else "ingress"
+        box = inst.getBBox()
+        self.x0, self.y0, self.x1, self.y1 = (um(value, block) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+class Layout:
+    """The top's partitions in rows by their south edges, with the hub and the streets between them."""
+
+    def __init__(self, block):
+        die = block.getDieArea()
+        self.die = tuple(um(value, block) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+        self.quarter = ((self.die[0] + self.die[2]) / 2, (self.die[1] + self.die[3]) / 2)
+        partitions = [Partition(inst, block) for inst in block.getInsts() if inst.getMaster().getName() in PARTITIONS]
+        if not partitions:
+            raise Failed("no partition is placed")
+        self.rows = []
+        for partition in sorted(partitions, key=lambda partition: partition.y0):
+            if self.rows and partition.y0 - self.rows[-1][0].y0 < ROW_MATCH_UM:
+                self.rows[-1].append(partition)
+            else:
+                self.rows.append([partition])
+        for row in self.rows:
+            row.sort(key=lambda partition: partition.x0)
+        self.south = self.rows[0]
+        self.north = self.rows[1] if len(self.rows) > 1 else []
+        ingresses = [partition for partition in partitions if partition.kind == "ingress"]
+        self.ingress = ingresses[0] if len(ingresses) == 1 else None
+        self.banks = [partition for partition in partitions if partition.kind == "bank"]
+
+        # The hub is the south row's span without a partition, from the ingress or the die's west edge
+        # to the first bank.
+        self.hub = self.hub_sides = None
+        first = next((index for index, partition in enumerate(self.south) if partition.kind == "bank"), None)
+        if first is not None:
+            west = self.south[first - 1] if first > 0 else None
+            self.hub = (west.x1 if west else self.die[0], self.south[first].x0)
+            self.hub_sides = (west, self.south[first])
+        self.south_street = self.south[0].y0 - self.die[1]
+        self.mid_street = min(partition.y0 for partition in self.north) - max(partition.y1 for partition in self.south) \
+            if self.north else None
+
+    def bank(self, index):
+        for partition in self.banks:
+            if bank_index(partition) == index:
+                return partition
+        raise Failed(f"no bank instance ends in the index {index}")
+
+
+# Only which bank an instance is comes from its name. Rows, hub, streets and channels come from
+# the positions alone, because banks change rows between releases.
+def bank_index(partition):
+    match = re.search(r"(\d+)$", partition.name)
+    if not match:
+        raise Failed(f"bank instance {partition.name} ends in no index")
+    return int(match[1])
+
+
+def names(row):
+    return ", ".join(partition.name for partition in row) or "nothing"
+
+
+def lane_edges(ingress):
+    """The edge of the ingress master by which each bank's lanes leave it."""
+    master = ingress.inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    widths = bus_widths(mterm.getName() for mterm in master.getMTerms())
+    edges = {}
+    for mterm in master.getMTerms():
+        bank = lane_bank(mterm.getName(), widths)
+        if bank is None:
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.yMax() >= height:
+                    side = "north"
+                elif box.yMin() <= 0:
+                    side = "south"
+                elif box.xMin() <= 0:
+                    side = "west"
+                elif box.xMax() >= width:
+                    side = "east"
+                else:
+                    side = "no"
+                edges.setdefault(bank, set()).add(side)
+    if not edges:
+        raise Failed(f"the {master.getName()} master shows no lane pins")
+    return edges
+
+
+def arrangement(block):
+    layout = Layout(block)
+    faults = []
+    if len(layout.rows) != 2:
+        faults.append(f"the partitions stand in {len(layout.rows)} row{'s' * (len(layout.rows) > 1)}, not two")
+    if [partition.kind for partition in layout.south] != ["ingress", "bank", "bank"]:
+        faults.append(f"the south row holds {names(layout.south)} from west to east, not the ingress and two banks")
+    if [partition.kind for partition in layout.north] != ["bank", "bank"]:
+        faults.append(f"the north row holds {names(layout.north)}, not two banks")
+    elif [bank_index(partition) for partition in layout.north] != list(NORTH_ROW_BANKS):
+        faults.append(f"the north row holds {names(layout.north)} from west to east, not banks "
+                      f"{' and '.join(map(str, NORTH_ROW_BANKS))}, whose lanes leave the ingress north")
+
+    # Ingress height and lanes
+    if layout.ingress is not None and layout.banks:
+        ingress_height = layout.ingress.y1 - layout.ingress.y0
+        bank_height = max(partition.y1 - partition.y0 for partition in layout.banks)
+        if ingress_height > bank_height + 1e-3:
+            faults.append(f"the ingress is {ingress_height:.2f} um tall, over the bank's {bank_height:.2f} um")
+        edges = lane_edges(layout.ingress)
+        for bank in NORTH_ROW_BANKS:
+            if edges.get(bank) != {"north"}:
+                faults.append(f"the lanes of bank {bank} leave the ingress by its "
+                              f"{'/'.join(sorted(edges.get(bank, {'no'})))} edge, not north")
+
+    # Streets
+    if abs(layout.south_street - SOUTH_STREET_UM) > STREET_PLAY_UM:
+        faults.append(f"the south row stands {layout.south_street:.2f} um above the die's south edge, not about {SOUTH_STREET_UM:g}")
+    if layout.mid_street is not None and abs(layout.mid_street - MID_STREET_UM) > STREET_PLAY_UM:
+        faults.append(f"the mid street is {layout.mid_street:.2f} um, not about {MID_STREET_UM:g}")
+
+    # Hub and the strip west of the ingress
+    if layout.hub is None:
+        faults.append("the south row holds no bank, so it has no hub")
+    else:
+        west, east = layout.hub_sides
+        if west is None or west.kind != "ingress":
+            faults.append(f"the hub, west of {east.name}, does not start at the ingress")
+        if layout.hub[1] - layout.hub[0] < HUB_LEAST_UM:
+            faults.append(f"the hub is {layout.hub[1] - layout.hub[0]:.2f} um wide, under {HUB_LEAST_UM:g}")
+    if layout.ingress is not None:
+        strips = [min(um(box.xMax(), block), layout.ingress.x0) - um(box.xMin(), block)
+                  for box in (row.getBBox() for row in block.getRows())
+                  if layout.ingress.y0 <= um(box.yMin(), block) and um(box.yMax(), block) <= layout.ingress.y1]
+        if max(strips, default=0.0) < WEST_ROWS_LEAST_UM:
+            faults.append(f"no rows of {WEST_ROWS_LEAST_UM:g} um or more lie west of the ingress for the hit buffers")
+
+    # East ends of the rows
+    east = layout.south[-1]
+    gap = layout.die[2] - east.x1
+    if east.kind != "bank" or not 0 <= gap <= EDGE_GAP_UM + PLACE_STEP_UM:
+        faults.append(f"{east.name} stands {gap:.2f} um from the die's east edge, not a bank against it")
+    if layout.north:
+        east = layout.north[-1]
+        gap = layout.quarter[0] - east.x1
+        if not 0 <= gap <= EDGE_GAP_UM + PLACE_STEP_UM:
+            faults.append(f"{east.name} stands {gap:.2f} um west of the neighbour's quarter, not against it")
+
+    if faults:
+        return False, "; ".join(faults[:8])
+    hub = layout.hub[1] - layout.hub[0]
+    return True, f"south row {layout.south_street:.2f} um up: {layout.south[0].name}, hub {hub:.2f} um, " \
+        f"{names(layout.south[1:])}; north row across a {layout.mid_street:.2f} um mid street: {names(layout.north)}; " \
+        "the ingress no taller than a bank"
 
 
 # CHANNELS
-def facing_gap(a, b, others):
-    """The width of the channel between two boxes that face each other with no other box between."""
-    for axis in (0, 1):
-        across = 1 - axis
-        low, high = max(a[across], b[across]), min(a[across + 2], b[across + 2])
-        if high <= low:
-            continue
-        first, second = (a, b) if a[axis] < b[axis] else (b, a)
-        gap = second[axis] - first[axis + 2]
-        if gap <= 0:
-            continue
-        if any(box[axis] < second[axis] and box[axis + 2] > first[axis + 2] and box[across] < high and box[across + 2] > low
-               for box in others):
-            continue
-        return gap
-    return None
-
-
 def channels(block):
-    boxes = {}
-    for inst in block.getInsts():
-        if inst.getMaster().getName() in PARTITIONS:
-            box = inst.getBBox()
-            boxes[inst.getName()] = tuple(um(value, block) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    if len(boxes) < 2:
-        raise Failed("fewer than two partitions are placed")
+    layout = Layout(block)
     faults, widest = [], 0.0
-    names = sorted(boxes)
-    for first, name_a in enumerate(names):
-        for name_b in names[first + 1:]:
-            others = [boxes[name] for name in names if name not in (name_a, name_b)]
-            gap = facing_gap(boxes[name_a], boxes[name_b], others)
-            if gap is None:
+    if sum(len(row) for row in layout.rows) < 2:
+        raise Failed("fewer than two partitions are placed")
+    for row in layout.rows:
+        for west, east in zip(row, row[1:]):
+            if layout.hub_sides == (west, east) and west.kind == "ingress":
                 continue
+            gap = east.x0 - west.x1
             widest = max(widest, gap)
-            if gap > PLAIN_CHANNEL_UM + 1e-6:
-                faults.append(f"{name_a} and {name_b}: {gap:.2f} um")
+            if gap <= 0 or gap > PLAIN_CHANNEL_UM + 1e-6:
+                faults.append(f"{west.name} and {east.name}: {gap:.2f} um")
+    if layout.mid_street is not None:
+        widest = max(widest, layout.mid_street)
+        if not 0 < layout.mid_street <= PLAIN_CHANNEL_UM + 1e-6:
+            faults.append(f"mid street {layout.mid_street:.2f} um")
     text = f"widest plain channel {widest:.2f} um, at most {PLAIN_CHANNEL_UM:g}"
-    return not faults, f"{text}; wider: {'; '.join(faults)}" if faults else text
+    return not faults, f"{text}; out of bounds: {'; '.join(faults)}" if faults else text
 
 
 # SCAN CHAINS
@@ -412,7 +646,7 @@ def read_chains(path):
 def scan_chains(block, level, settings, chain_file):
     wanted = chain_counts(settings, f"the settings of {level}")
     chains = read_chains(chain_file)
-    faults, counted = [], {}
+    faults, counted, lengths = [], {}, {}
     flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
     chained = set()
     for index, rows in sorted(chains.items()):
@@ -426,8 +660,9 @@ def scan_chains(block, level, settings, chain_file):
         counted[clock] = counted.get(clock, 0) + 1
         if [row[0] for row in rows] != list(range(len(rows))):
             faults.append(f"chain {index} has gaps in its positions")
-        if len(rows) >= CHAIN_FLOPS_MOST:
+        if len(rows) > CHAIN_FLOPS_MOST:
             faults.append(f"chain {index} holds {len(rows)} flops, {CHAIN_FLOPS_MOST} at most")
+        lengths.setdefault(clock, []).append(len(rows))
         if level == "zrop" and (clock == "clk_ring") != ((port_in, port_out) == RING_CHAIN):
             faults.append(f"chain {index} on {clock} uses {port_in}, and only the ring chain takes {RING_CHAIN[0]}")
         previous = block.findBTerm(port_in)
@@ -453,6 +688,9 @@ def scan_chains(block, level, settings, chain_file):
         ending = block.findBTerm(port_out).getNet()
         if not broken and not same(origin(ending), previous):
             faults.append(f"chain {index} does not end on {port_out}")
+    for clock, found in sorted(lengths.items()):
+        if max(found) - min(found) > CHAIN_SPREAD_MOST:
+            faults.insert(0, f"the {clock} chains hold {min(found)} to {max(found)} flops, more than {CHAIN_SPREAD_MOST} flop apart")
     if counted != wanted:
         faults.append(f"chains by clock {counted}, the settings {wanted}")
     if unchained := sorted(set(flops) - chained):
@@ -464,8 +702,10 @@ def scan_chains(block, level, settings, chain_file):
         if total != CHAINS_IN_ALL:
             faults.append(f"{total} chains over the levels, not {CHAINS_IN_ALL}")
     longest = max(len(rows) for rows in chains.values())
-    text = f"{len(chains)} chains at this level (longest {longest} flops)" + (f", {total} over the levels" if level == "zrop" else "")
-    return not faults, f"{text}; {'; '.join(faults[:6])}" if faults else f"{text}, each in one clock domain"
+    text = f"{len(chains)} chains at this level (longest {longest} flops, {CHAIN_FLOPS_MOST} at most)" + \
+        (f", {total} over the levels" if level == "zrop" else "")
+    return not faults, f"{text}; {'; '.join(faults[:6])}" if faults else \
+        f"{text}, each in one clock domain, within {CHAIN_SPREAD_MOST} flop of the others on its clock"
 
 
 # ROUTING LAYERS
@@ -566,8 +806,9 @@ def main():
     report.guarded("utilization", utilization, block, level, settings, routed)
     if level == "zrop":
         report.guarded("keepout", keepout, block, tech)
+        report.guarded("arrangement", arrangement, block)
         report.guarded("channels", channels, block)
-    report.guarded("pins", pin_sides, block, level)
+    report.guarded("pins", pin_sides, block, level, settings)
     if level == "zrop_bank":
         report.guarded("macros", bank_srams, block)
     elif level == "zrop":

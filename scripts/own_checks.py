@@ -7,7 +7,8 @@ from pathlib import Path
 
 LEVELS = ("zrop_bank", "zrop_ingress", "zrop")
 PARTITIONS = ("zrop_bank", "zrop_ingress")
-HOLD_AREA_PCT = 10.0        # under
+HOLD_AREA_PCT = 2.0         # at most, release 1.1
+DIE_AREA_UM2 = 78000.0      # at most, release 1.1: the L's bounding box
 SLVT_CELLS_PCT = 28.0       # at most
 IR_DROP_PCT = 3.0           # a rail, top and partition together
 RAILS = ("VDD", "VSS")
@@ -48,7 +49,10 @@ def cell_mix(database):
         error = re.search(r"^MIX error: .*", text, re.M)
         raise Failed(error[0] if error else f"cell_mix.py gave no figures for {database}")
     blocks = {name: int(count) for name, count in re.findall(r"^MIX block (\S+) (\d+)$", text, re.M)}
-    return {"cells": int(match[1]), "area": float(match[2]), "slvt": int(match[3]), "hold": int(match[4]),
+    die = re.search(r"^MIX die (\S+) (\S+)$", text, re.M)
+    if not die:
+        raise Failed(f"cell_mix.py gave no die size for {database}")
+    return {"die": (float(die[1]), float(die[2])), "cells": int(match[1]), "area": float(match[2]), "slvt": int(match[3]), "hold": int(match[4]),
             "hold_area": float(match[5]), "blocks": blocks}
 
 
@@ -70,8 +74,16 @@ def hold_buffers(mixes):
     figure = 100 * hold / area
     levels = ", ".join(f"{level} {100 * mixes[level]['hold_area'] / mixes[level]['area']:.2f}% "
                        f"({mixes[level]['hold']} cells)" for level in LEVELS)
-    return figure < HOLD_AREA_PCT, f"{figure:.2f}% of cell area, under {HOLD_AREA_PCT:g}%", \
+    cells = sum(mixes[level]["hold"] * count[level] for level in LEVELS)
+    return figure <= HOLD_AREA_PCT, f"{figure:.2f}% of cell area ({cells} cells), at most {HOLD_AREA_PCT:g}%", \
         f"flat, banks counted {count['zrop_bank']} times; {levels}"
+
+
+def die_area(mixes):
+    width, height = mixes["zrop"]["die"]
+    figure = width * height
+    return figure <= DIE_AREA_UM2, f"{figure:,.1f} um2, at most {DIE_AREA_UM2:,.0f} um2", \
+        f"the top's bounding box, {width:.3f} x {height:.3f} um"
 
 
 def slvt(mixes):
@@ -184,6 +196,7 @@ def main():
     checks = [
         ("hold_buffers", lambda: hold_buffers(mix_of_all())),
         ("slvt_cells", lambda: slvt(mix_of_all())),
+        ("die_area", lambda: die_area(mix_of_all())),
         *[(f"ir_drop_{rail}", lambda rail=rail: ir_drop(reports, databases, rail)) for rail in RAILS],
         *[(f"utilization_{level.removeprefix('zrop_')}",
            lambda level=level: floorplan_item(level, "utilization", databases[level], definitions.get(level),

@@ -50,5 +50,7 @@ for name, instances in (("zrop_bank", [f"u_bank{index}" for index in range(4)]),
     master.setFrozen()
     for instance in instances:
         odb.dbInst_create(block, master, instance)
+# A die of 300 x 300 um, over the bounding-box target.
+block.setDieArea(odb.Rect(0, 0, 300 * per_micron, 300 * per_micron))
 odb.write_db(db, str(folder / "top.odb"))
 print(f"MIX-BAD {swapped} cells swapped to SLVT, {added} hold buffers added, written to {folder}")
