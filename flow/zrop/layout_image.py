@@ -1,5 +1,6 @@
-# Renders the top's floorplan as placed, or a map of global-route guides. Run as:
+# Renders the top's floorplan as placed, one partition as placed, or a map of global-route guides. Run as:
 #   klayout -zz -r flow/zrop/layout_image.py -rd defs="TOP.def PARTITION.def ..." -rd lefs="A.lef ..." -rd image=PNG
+#   klayout -zz -r flow/zrop/layout_image.py -rd defs=PARTITION.def -rd lefs="A.lef ..." -rd image=PNG
 #   klayout -zz -r flow/zrop/layout_image.py -rd guides=FILE -rd image=PNG
 import re
 
@@ -22,6 +23,29 @@ def add_layer(layout, number, color, dither, name):
     return layer
 
 
+def outline(box, layer="frame"):
+    shapes[layer].insert(pya.DPath([box.p1, pya.DPoint(box.right, box.bottom), box.p2,
+                                    pya.DPoint(box.left, box.top), box.p1], 0.4))
+
+
+def write(text, point, align, turn=pya.DTrans.R0):
+    shape = pya.DText(text, pya.DTrans(turn, pya.DVector(point)), text_size, 2)
+    shape.halign = align
+    shape.valign = pya.VAlign.VAlignCenter
+    shapes["label"].insert(shape)
+
+
+# Each name sits on a white plate sized from its length, so it reads over the cells.
+def label(text, point, turn=pya.DTrans.R0):
+    width = letter_width * len(text)
+    box = pya.DTrans(turn) * pya.DBox(-width / 2 - 0.8, -text_size / 2 - 0.8, width / 2 + 0.8, text_size / 2 + 0.8)
+    box = box.moved(pya.DVector(point))
+    shapes["plate"].insert(box)
+    outline(box, "plate")
+    write(text, point, pya.HAlign.HAlignCenter, turn)
+
+
+designs = {}
 if guide_file:
     # GUIDE MAP
     # The die, the neighbour's quarter and the partitions, with the global-route guides
@@ -47,9 +71,8 @@ if guide_file:
             else:
                 top.shapes(layers[fields[0]]).insert(box)
 else:
-    # FLOORPLAN
-    # Every placed cell is drawn as its LEF box, coloured by where it sits: the partitions' own
-    # cells and SRAMs, the S2 stations and the rest of the top. Fill, decap and taps are left out.
+    # CELLS AND PINS
+    # Every placed cell is drawn as its LEF box. Fill, decap and taps are left out.
     # The SRAMs ship no layout, so the merged GDS would show them empty.
     sizes = {}
     skipped = set()
@@ -71,6 +94,8 @@ else:
     orientations = {"N": pya.DTrans.R0, "S": pya.DTrans.R180, "W": pya.DTrans.R90, "E": pya.DTrans.R270,
                     "FN": pya.DTrans.M90, "FS": pya.DTrans.M0, "FW": pya.DTrans.M45, "FE": pya.DTrans.M135}
     component = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.S)
+    pin = re.compile(r"-\s+(\S+)\s.*?\+\s+DIRECTION\s+(\w+).*?\+\s+USE\s+SIGNAL.*?"
+                     r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", re.S)
 
     def placement(master, x, y, orientation):
         width, height = sizes[master]
@@ -78,7 +103,6 @@ else:
         frame = turn * pya.DBox(0, 0, width, height)
         return pya.DTrans(x - frame.left, y - frame.bottom) * turn
 
-    designs = {}
     top_name = None
     for def_file in defs.split():
         with open(def_file) as text:
@@ -94,9 +118,21 @@ else:
             if match and match[2] not in skipped:
                 x, y = int(match[3]) / units, int(match[4]) / units
                 cells.append((match[1], match[2], placement(match[2], x, y, match[5])))
+        pins = []
+        if "\nPINS" in content:
+            section = content[content.index("\nPINS"):content.index("\nEND PINS")]
+            for entry in section.split(";")[1:]:
+                match = pin.search(entry)
+                if match:
+                    pins.append((match[1], match[2], pya.DPoint(int(match[3]) / units, int(match[4]) / units)))
         blockages = re.findall(r"PLACEMENT\s+RECT\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+)\s+(\d+)", content)
-        designs[design] = {"die": pya.DBox(*(float(value) / units for value in die)), "cells": cells,
+        designs[design] = {"die": pya.DBox(*(float(value) / units for value in die)), "cells": cells, "pins": pins,
                            "blockages": [pya.DBox(*(float(value) / units for value in box)) for box in blockages]}
+
+if len(designs) > 1:
+    # FLOORPLAN
+    # Cells are coloured by where they sit: the partitions' own cells and SRAMs, the S2 stations
+    # and the rest of the top.
     top_design = designs[top_name]
 
     layout = pya.Layout()
@@ -119,25 +155,7 @@ else:
     }
     shapes = {name: top.shapes(layer) for name, layer in layers.items()}
     text_size = 3.6
-
-    def outline(box, layer="frame"):
-        shapes[layer].insert(pya.DPath([box.p1, pya.DPoint(box.right, box.bottom), box.p2,
-                                        pya.DPoint(box.left, box.top), box.p1], 0.4))
-
-    def write(text, point, align):
-        shape = pya.DText(text, pya.DTrans(point), text_size, 2)
-        shape.halign = align
-        shape.valign = pya.VAlign.VAlignCenter
-        shapes["label"].insert(shape)
-
-    # Each name sits on a white plate sized from its length, so it reads over the cells.
-    def label(text, point):
-        width = 0.62 * text_size * len(text)
-        box = pya.DBox(point.x - width / 2 - 0.8, point.y - text_size / 2 - 0.8,
-                       point.x + width / 2 + 0.8, point.y + text_size / 2 + 0.8)
-        shapes["plate"].insert(box)
-        outline(box, "plate")
-        write(text, point, pya.HAlign.HAlignCenter)
+    letter_width = 0.62 * text_size
 
     def middle(points):
         xs = sorted(point.x for point in points)
@@ -208,6 +226,145 @@ else:
         outline(swatch)
         write(text, pya.DPoint(left + 12, y), pya.HAlign.HAlignLeft)
     label("blocked quarter", pya.DPoint(quarter.center().x, quarter.bottom + 20))
+
+elif designs:
+    # PARTITION
+    # Cells are coloured by kind. The clock tree takes the tree's buffers and loads (clk*) and the
+    # clock gates, the hold buffers are hold*. Signal pins are marked on the die edge and again
+    # outside it in one row per interface, so that groups sharing a stretch of edge can be told apart.
+    name, design = next(iter(designs.items()))
+    die = design["die"]
+
+    layout = pya.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell(name)
+    view.show_layout(layout, False)
+    layers = {
+        "legend": add_layer(layout, 2, 0xFFFFFF, 0, "legend"),
+        "die": add_layer(layout, 1, 0xF4EFE2, 0, "die"),
+        "logic": add_layer(layout, 3, 0xB4C2DC, 0, "other cells"),
+        "flop": add_layer(layout, 4, 0x3A5BA0, 0, "flip-flops"),
+        "hold": add_layer(layout, 5, 0xD7191C, 0, "hold buffers"),
+        "clock": add_layer(layout, 6, 0xF29E00, 0, "clock tree"),
+        "sram": add_layer(layout, 7, 0x8E3FA8, 0, "SRAMs"),
+        "span": add_layer(layout, 8, 0xA0A0A0, 0, "pin rows"),
+        "input": add_layer(layout, 9, 0x1A9641, 0, "input pins"),
+        "output": add_layer(layout, 10, 0xD01C8B, 0, "output pins"),
+        "frame": add_layer(layout, 11, 0x202020, 1, "outlines"),
+        "plate": add_layer(layout, 12, 0xFFFFFF, 0, "label plates"),
+        "label": add_layer(layout, 13, 0x000000, 1, "names"),
+    }
+    shapes = {name: top.shapes(layer) for name, layer in layers.items()}
+    text_size = 2.4
+    letter_width = 0.8 * text_size
+
+    shapes["die"].insert(die)
+    outline(die)
+
+    # CELLS
+    def kind(instance, master):
+        if master in blocks:
+            return "sram"
+        if instance.startswith("clk") or master.startswith("ICG"):
+            return "clock"
+        if instance.startswith("hold"):
+            return "hold"
+        if re.match(r"(ASYNC_)?DFF|SDF|DHL|DLL", master):
+            return "flop"
+        return "logic"
+
+    counts = dict.fromkeys(["logic", "flop", "clock", "hold", "sram", "input", "output"], 0)
+    srams = []
+    for instance, master, place in design["cells"]:
+        box = place * pya.DBox(0, 0, *sizes[master])
+        group = kind(instance, master)
+        counts[group] += 1
+        shapes[group].insert(box)
+        if group == "sram":
+            outline(box)
+            srams.append((instance.replace("\\", ""), box))
+
+    # SRAM names are cut to their first level when that keeps them apart.
+    short = [instance.split(".")[0] for instance, _ in srams]
+    if len(set(short)) < len(short):
+        short = [instance for instance, _ in srams]
+    for text, (_, box) in zip(short, srams):
+        label(text, box.center(), pya.DTrans.R90 if box.height() > box.width() else pya.DTrans.R0)
+
+    # PINS
+    def edge_point(edge, along, outward):
+        if edge == "south":
+            return pya.DPoint(along, die.bottom - outward)
+        if edge == "north":
+            return pya.DPoint(along, die.top + outward)
+        if edge == "west":
+            return pya.DPoint(die.left - outward, along)
+        return pya.DPoint(die.right + outward, along)
+
+    def tick(edge, along, outward, length, layer):
+        shapes[layer].insert(pya.DBox(edge_point(edge, along - 0.15, outward),
+                                      edge_point(edge, along + 0.15, outward + length)))
+
+    # Interfaces are told by the first word of the port name. Small groups other than clocks
+    # are gathered in one row per edge.
+    interfaces = {}
+    for pin_name, direction, point in design["pins"]:
+        distances = {"south": point.y - die.bottom, "north": die.top - point.y,
+                     "west": point.x - die.left, "east": die.right - point.x}
+        edge = min(distances, key=distances.get)
+        along = point.x if edge in ("south", "north") else point.y
+        layer = "output" if direction == "OUTPUT" else "input"
+        counts[layer] += 1
+        tick(edge, along, 0, 1.0, layer)
+        base = re.sub(r"\[\d+\]$", "", pin_name)
+        interfaces.setdefault((edge, base.split("_")[0]), []).append((base, along, layer))
+    rows = {}
+    for (edge, word), members in interfaces.items():
+        bases = set(base for base, _, _ in members)
+        title = bases.pop() if len(bases) == 1 else word + "_*"
+        if len(members) < 3 and not word.startswith("clk"):
+            title = "other"
+        rows.setdefault((edge, title), []).extend(members)
+
+    pitch = 1.6 * text_size
+    depth = {}
+    for (edge, title), members in sorted(rows.items(), key=lambda row: (row[0][0], min(pin[1] for pin in row[1]))):
+        outward = 2.5 + pitch * depth.get(edge, 0)
+        depth[edge] = depth.get(edge, 0) + 1
+        low = min(along for _, along, _ in members)
+        high = max(along for _, along, _ in members)
+        shapes["span"].insert(pya.DBox(edge_point(edge, low, outward - 0.1), edge_point(edge, high, outward + 0.1)))
+        for _, along, layer in members:
+            tick(edge, along, outward - 0.4 * text_size, 0.8 * text_size, layer)
+        start, end = (die.left, die.right) if edge in ("south", "north") else (die.bottom, die.top)
+        turn = pya.DTrans.R0 if edge in ("south", "north") else pya.DTrans.R90
+        if end - high > low - start:
+            write(title, edge_point(edge, high + 1.0, outward), pya.HAlign.HAlignLeft, turn)
+        else:
+            write(title, edge_point(edge, low - 1.0, outward), pya.HAlign.HAlignRight, turn)
+
+    # LEGEND
+    # Right of the die, past any pin rows on the east edge.
+    legend = [("die", "die"), ("logic", "other cells"), ("flop", "flip-flops"),
+              ("clock", "clock tree and gates"), ("hold", "hold buffers"), ("sram", "SRAM, LEF outline"),
+              ("input", "input pins"), ("output", "output pins")]
+    legend = [(layer, text if layer == "die" else "%s (%s)" % (text, format(counts[layer], ",")))
+              for layer, text in legend if layer == "die" or counts[layer]]
+    title = name + "-final, placed cells"
+    left = die.right + 2.5 + pitch * depth.get("east", 0) + 8
+    row_top = die.top - 2 * text_size
+    width = letter_width * max(len(title), 4 + max(len(text) for _, text in legend))
+    plate = pya.DBox(left - 2 * text_size, row_top - 2.8 * text_size * len(legend) - 2 * text_size,
+                     left + width + text_size, row_top + 2 * text_size)
+    shapes["legend"].insert(plate)
+    outline(plate)
+    write(title, pya.DPoint(left, row_top), pya.HAlign.HAlignLeft)
+    for index, (layer, text) in enumerate(legend):
+        y = row_top - 2.8 * text_size * (index + 1)
+        swatch = pya.DBox(left, y - 0.8 * text_size, left + 2.2 * text_size, y + 0.8 * text_size)
+        shapes[layer].insert(swatch)
+        outline(swatch)
+        write(text, pya.DPoint(left + 3.3 * text_size, y), pya.HAlign.HAlignLeft)
 
 # IMAGE
 view.set_config("background-color", "#ffffff")
