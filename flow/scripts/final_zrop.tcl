@@ -21,7 +21,7 @@ proc eco_extract {label} {
   puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $script "write_spef $build/eco_$label.spef"
   close $script
-  exec $::env(OPENROAD_EXE) -no_splash -exit $build/eco_extract.tcl >@ stdout 2>@ stderr
+  exec $::env(OPENROAD_EXE) -no_splash -threads [env_list NUM_CORES 1] -exit $build/eco_extract.tcl >@ stdout 2>@ stderr
   foreach corner $corners {
     read_spef -corner $corner $build/eco_$label.spef
   }
@@ -33,10 +33,190 @@ proc eco_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# PIN ACCESS
+# Connected pins of standard cells that pin_access left without a preferred access point.
+# Partition pins never carry one, so they are left out.
+proc pins_without_access {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+      }
+      if {[llength [$iterm getPrefAccessPoints]] < [llength [[$iterm getMTerm] getMPins]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# The nearest free position in the cell's own row, on the row's site grid and in the
+# same orientation, within a reach of sites. The cell moves away from its nearer
+# neighbour first. Returns "" where the row has no room.
+proc free_site_beside {inst reach} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set row ""
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} {
+      set row $candidate
+      break
+    }
+  }
+  if {$row eq ""} {
+    return ""
+  }
+  set row_low [[$row getBBox] xMin]
+  set row_high [[$row getBBox] xMax]
+  set step [$row getSpacing]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set low [expr {[$box xMin] - $reach * $step}]
+  set high [expr {[$box xMax] + $reach * $step}]
+
+  set taken {}
+  set left_edge $row_low
+  set right_edge $row_high
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]
+        || [$other_box xMax] <= $low || [$other_box xMin] >= $high} {
+      continue
+    }
+    lappend taken [list [$other_box xMin] [$other_box xMax]]
+    if {[$other_box xMax] <= [$box xMin]} {
+      set left_edge [expr {max($left_edge, [$other_box xMax])}]
+    } elseif {[$other_box xMin] >= [$box xMax]} {
+      set right_edge [expr {min($right_edge, [$other_box xMin])}]
+    }
+  }
+  set directions [expr {[$box xMin] - $left_edge >= $right_edge - [$box xMax] ? {-1 1} : {1 -1}}]
+
+  lassign [$inst getLocation] x y
+  for {set count 1} {$count <= $reach} {incr count} {
+    foreach direction $directions {
+      set shift [expr {$direction * $count * $step}]
+      set new_low [expr {[$box xMin] + $shift}]
+      set new_high [expr {$new_low + $width}]
+      if {$new_low < $row_low || $new_high > $row_high} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $new_high && [lindex $span 1] > $new_low} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [list [expr {$x + $shift}] $y]
+      }
+    }
+  }
+  return ""
+}
+
+# Detailed routing of a round. A pin without an access point, found before routing or
+# after the router stopped on one (DRT-1231), has its cell moved to a free site beside
+# it and the cell's nets routed again. In trials such a pin was on an untouched cell,
+# so the round's own padding and access update could not prevent it.
+#
+# The router can also stop on a pin that the database gives a preferred access point,
+# because a routing window holds part of the pin but none of its access points. Access
+# is then computed again with more points a pin, and if the router stops again, every
+# signal net is routed again, once, before the round gives up.
+set access_tries 5
+set access_reach 10
+set access_points_more 6
+proc eco_detailed_route {label} {
+  global build access_tries access_reach access_points_more
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set options {}
+  set rerouted 0
+  for {set try 1} {1} {incr try} {
+    pin_access {*}$options
+    set pins [pins_without_access]
+    puts "ECO $label: [llength $pins] pins without an access point before routing, try $try"
+    if {![llength $pins]} {
+      if {![catch {
+        detailed_route -output_drc $build/reports/eco_${label}_drc.rpt -droute_end_iter 64 -verbose 0 {*}$options
+      } message result]} {
+        return
+      }
+      if {![string match *DRT-1231* $message]} {
+        return -options $result $message
+      }
+      set pins [pins_without_access]
+      puts "ECO $label: detailed_route stopped ($message), [llength $pins] pins without an access point after it"
+      if {![llength $pins]} {
+        if {$rerouted || $try > $access_tries} {
+          error "ECO $label: detailed_route stopped on a pin without an access point, and the database shows none"
+        }
+        if {![llength $options]} {
+          set options [list -min_access_points $access_points_more]
+          puts "ECO RETRY: $label, pin not in the database, access computed again with $access_points_more points a pin"
+          continue
+        }
+        # The router's own access search can fail where the database shows every pin with
+        # access. Every signal wire then goes and the whole top is routed again on its
+        # guides, which gives every pin its access afresh.
+        set destroyed 0
+        foreach net [$block getNets] {
+          if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+          }
+        }
+        set rerouted 1
+        puts "ECO RETRY: $label, pin not in the database, the wires of all $destroyed signal nets routed again"
+        continue
+      }
+    }
+    if {$try > $access_tries} {
+      error "ECO $label: [llength $pins] pins still without an access point after $access_tries tries"
+    }
+
+    global_route -start_incremental
+    set moved {}
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $moved $inst] >= 0} {
+        continue
+      }
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set site [free_site_beside $inst $access_reach]
+      if {$site eq ""} {
+        error "ECO $label: no free site within $access_reach sites beside $pin"
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation {*}$site
+      lappend moved $inst
+      puts [format "ECO RETRY: %s, %s, (%.3f %.3f) to (%.3f %.3f)" $label $pin \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [expr {double([lindex $site 0]) / $dbu}] [expr {double([lindex $site 1]) / $dbu}]]
+      foreach cell_iterm [$inst getITerms] {
+        set net [$cell_iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+  }
+}
+
 # One round: the edits in the body, legalization of the new and resized cells alone,
 # and detailed routing of their nets.
 proc eco_round {label body} {
-  global build
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -104,8 +284,7 @@ proc eco_round {label body} {
   # trials an untouched flop's pin then had none (DRT-1231), in the clock round and in
   # the repair round, also with its neighbours' nets routed again. Every instance's
   # access points are computed again first.
-  pin_access
-  detailed_route -output_drc $build/reports/eco_${label}_drc.rpt -droute_end_iter 64 -verbose 0
+  eco_detailed_route $label
   if {![design_is_routed]} {
     error "unrouted nets remain after the ECO's $label round"
   }
@@ -283,6 +462,89 @@ proc trim_clock {} {
     $target $trim_count $trim_buffer $branches]
 }
 
+# FINE TRIM
+# A stage is too coarse for the partition pins. The buffer that drives each pin's net, and
+# the buffer in front of it, are resized among the trees' buffers, and every size is timed
+# on the parasitics extracted after the last round. Each buffer keeps the size that gives
+# the smallest spread of the pins, and on a tie the smallest lead on the latest pin. The
+# passes repeat while a size changes, three at most, because a buffer's input load moves
+# the other pins below its parent.
+set fine_sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {clock_cell $size}]
+set fine_levels 2
+proc partition_pin_cost {pins} {
+  sta::worst_slack_cmd max
+  set arrivals [lmap pin $pins {sta::time_sta_ui [clock_arrival $pin max]}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set lead 0.0
+  foreach arrival $arrivals {
+    set lead [expr {$lead + $latest - $arrival}]
+  }
+  return [list [expr {round(10 * ($latest - [tcl::mathfunc::min {*}$arrivals]))}] $lead]
+}
+
+proc cheaper {cost best} {
+  return [expr {[lindex $cost 0] < [lindex $best 0]
+    || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1] - 0.05)}]
+}
+
+proc trim_clock_fine {} {
+  global fine_sizes
+  set pins [partition_clock_pins]
+  set drivers {}
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < $::fine_levels && $net ne "NULL"} {incr level} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $fine_sizes} {
+        break
+      }
+      if {[lsearch -exact $drivers $driver] < 0} {
+        lappend drivers $driver
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+
+  set start [partition_pin_cost $pins]
+  set best $start
+  set original [lmap inst $drivers {[$inst getMaster] getName}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach inst $drivers {
+      set name [$inst getName]
+      set kept [[$inst getMaster] getName]
+      foreach size $fine_sizes {
+        if {$size eq [[$inst getMaster] getName]} {
+          continue
+        }
+        replace_cell [get_cells $name] $size
+        set cost [partition_pin_cost $pins]
+        if {[cheaper $cost $best]} {
+          set kept $size
+          set best $cost
+          set changed 1
+        }
+      }
+      replace_cell [get_cells $name] $kept
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  foreach inst $drivers master $original {
+    if {[[$inst getMaster] getName] ne $master} {
+      puts "TRIM [get_full_name [get_cells [$inst getName]]]: $master to [[$inst getMaster] getName]"
+    }
+  }
+  puts [format "TRIM %d partition pin drivers sized, spread %.1f ps estimated, %.1f ps before" \
+    [llength $drivers] [expr {[lindex $best 0] / 10.0}] [expr {[lindex $start 0] / 10.0}]]
+}
+
 eco_round clock {trim_clock}
 eco_extract clock
 eco_report clock
@@ -292,6 +554,11 @@ eco_round clock_again {trim_clock}
 eco_extract clock_again
 eco_report clock_again
 report_clock_trim clock_again
+
+eco_round clock_fine {trim_clock_fine}
+eco_extract clock_fine
+eco_report clock_fine
+report_clock_trim clock_fine
 
 # REPAIR
 eco_round repair {
