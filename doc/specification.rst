@@ -655,29 +655,35 @@ register of the readout slices, and each counter.
 Floorplan
 ---------
 
-The outline is a rectangle of about 296 x 312 um whose northeast quarter belongs to the ray-traversal unit's shared
-cache. That quarter carries hard placement and routing blockages on every layer, and nothing of ours is routed
-through it. Hit pins sit on the west edge, and readout, ring, clock, reset and scan pins on the south edge. The
-figures in this section come from the trial run through placement: the partitions as placed, and the top's
-floorplan built around their abstracts (the ``OUTLINE``, ``QUARTER``, ``STREETS`` and ``CHANNELS`` lines of its
-log).
+The outline is a rectangle of 243.648 x 310.176 um (75,574 um2) whose northeast quarter belongs to the
+ray-traversal unit's shared cache. That quarter carries hard placement and routing blockages on every layer, and
+nothing of ours is routed through it. Banks 0 and 1 stand in the north row. The south row holds, from west to
+east, the ingress, the hub of top logic, and banks 2 and 3. Hit pins sit on the west edge, and readout, ring,
+clock, reset and scan pins on the south edge.
+
+Release 1.0 had the ingress and bank 0 in the north row, which set the die at 272.160 x 311.904 um
+(84,887.8 um2). With two banks in the north row the die is 11.0% smaller. Release 1.1 holds the die's bounding
+box to at most 78,000 um2. The figures in this section come from the run of the flow at commit 375cd95: the
+partitions' floorplan logs, and the top's floorplan, pin placement and first global route.
 
 ::
 
-   y=312 +------------------------------------+
-         | INGRESS            | BANK0         |   x > 148.18, y > 155.95
-         | 79.9 x 142.3       | 61.3 x 135    |   belong to the neighbor
-   y=167 +--------------------+---------------+
-         | mid street, 12 um                  |
-   y=155 +-------------------------+----------+----+---------------+---------------+
-         | HUB                     | BANK1         | BANK2         | BANK3         |
-         | 107 wide                | 61.3 x 135    | 61.3 x 135    | 61.3 x 135    |
-   y=20  +-------------------------+---------------+---------------+---------------+
-         | south street, 20 um: S2 stations and readout slices                     |
-   y=0   +-------------------------------------------------------------------------+ x=296.4
+   y=310.2 +-----------------------------+
+           | 8.2 um to the north edge    |
+   y=302.0 +--------------+--------------+
+           | BANK0        | BANK1        |   x > 121.82, y > 155.09
+           | 59.2 x 135   | 59.2 x 135   |   belong to the neighbor
+   y=167.0 +--------------+--------------+
+           | mid street, 12 um           |
+   y=155.0 +-----------------+-----------+--------------+--------------+
+           | INGRESS         | HUB       | BANK2        | BANK3        |
+           | 68.3 x 134.7    | 50.1 wide | 59.2 x 135   | 59.2 x 135   |
+   y=20.0  +-----------------+-----------+--------------+--------------+
+           | south street, 20 um                                       |
+   y=0     +-----------------------------------------------------------+ x=243.6
 
 The floorplan script derives the outline from the partition sizes in their abstracts and places the partitions by
-rule, so it follows any change of size. Every partition has the same orientation.
+rule, so it follows any change of size. Every partition is placed in orientation R0.
 
 .. list-table::
    :header-rows: 1
@@ -685,49 +691,47 @@ rule, so it follows any change of size. Every partition has the same orientation
    * - Region
      - Placement rule
      - Faces
-   * - ``u_bank1`` to ``u_bank3``
-     - in a row on the south street, bank 3 at least 2.16 um from the east edge, 0.864 um channels between banks
-     - south street
-   * - hub (top logic)
-     - the rest of the row, west of bank 1
-     - both streets
-   * - ``u_bank0``
-     - on the north row, 2.16 um west of the neighbor's quarter
+   * - ``u_bank0``, ``u_bank1``
+     - in the north row on the mid street, bank 0 at the west die margin, bank 1 one 0.864 um channel east of it
+       and at least 2.16 um west of the neighbor's quarter
      - mid street
    * - ``u_ingress``
-     - on the north row, 0.864 um west of bank 0 or a little more on the grid, which leaves the rows west of it for
-       the top's hit-pin buffers and port gates
-     - hit pins to the west, bank channels to the mid street
+     - at the west end of the south row, behind a 1 um row halo and 2.16 um of rows for the hit-pin buffers,
+       rounded up to the 0.432 um grid
+     - hit pins to the west, lanes of banks 0 and 1 to the north, the rest to the east
+   * - hub (top logic)
+     - the rest of the south row, between the ingress and bank 2, at least 40 um wide
+     - the ingress, both streets
+   * - ``u_bank2``, ``u_bank3``
+     - in the south row on the south street, bank 3 2.16 um from the east edge, bank 2 one 0.864 um channel
+       west of it
+     - south street
    * - mid street (top logic)
-     - between the bank row and the north row, west of the quarter
+     - between the two rows
      -
    * - south street (top logic)
-     - below the bank row
+     - below the south row
      -
 
 Partition origins sit on a grid of 0.432 um in x and 0.048 um in y, which keeps the sites and the M4 and M5
-tracks of both levels in step. Plain channels between partitions carry wires only. The script stops if the bank
-row reaches into the neighbor's quarter, if the ingress leaves less than 1 um of rows at the west edge, or if a
-channel is wider than the 12 um allowed. Rows that reach above the quarter's south edge end 2 um short of its west
-edge.
+tracks of both levels in step. Plain channels between partitions carry wires only. The script stops if the
+ingress is taller than a bank, if either row reaches into the neighbor's quarter, if the hub is narrower than
+40 um, if less than 1 um of rows is left west of the ingress, or if a channel is wider than the 12 um allowed.
+Rows that reach above the quarter's south edge end 2 um short of its west edge.
 
 - Bank. A logic spine runs between two columns of four SRAMs, which are flush with the bank's west and east
   edges. The west column is mirrored, so that both columns' pins face the spine. The bank's ports are on its
   south edge, within the spine.
-- Ingress. Its hit pins are on its west edge, beside the top's hit pins. Its other ports leave on its south edge
-  into the mid street, above the hub.
-- Hub. It holds the four S1 stations, the tile control, the readout sequencer and slice 0, the registers and
-  counters, the reset pipeline and the ring node, which sits next to the ring pins. The placer also puts the S2
-  stations of banks 1 to 3 at the hub's southeast corner, beside the south street.
-- Streets. The readout slices of banks 1 to 3 sit in the south street, each near its bank, where the placer puts
-  them. The S2 stations drive their banks' ports across the street, on wires with repeaters.
-
-We had planned the S2 stations and slices of banks 1 to 3 in the street in front of their banks, and bank 0's S2
-in the mid street. Held there, the top did not route: every lane to banks 2 and 3 then enters the street beside
-bank 1 next to bank 1's units, and global routing ended with 1,289 overflows after 50 rounds, and with 36,097
-once bank 1's units kept 15 um clear of the hub and 15% of the tracks were held back (run record *Stations in
-their streets and the clock trimmed on the routed top*). The placer's arrangement routes with no overflow, so the
-stations stay where it puts them.
+- Ingress. Its hit pins are on its west edge, beside the top's hit pins. The lanes of banks 0 and 1 leave its
+  north edge across the mid street, and the lanes of banks 2 and 3 leave its east edge into the hub with its
+  other ports. Its clock pin is on its south edge at the east corner, where the top's trunk reaches it along the
+  south street.
+- Top logic. It has no placement regions, and the placer decides where it goes. In the placed top of that run,
+  the tile control, the readout sequencer, the registers and counters and readout slices 0 and 1 are in the
+  hub, and the ring node and both reset synchronizers are in the south street below the hub. The stations of
+  banks 0 and 1 are mostly in the mid street below their banks, and those of banks 2 and 3 in the south third
+  of the hub, except bank 3's S2, which is spread along the south street below bank 2. Slices 2 and 3 are
+  mostly in the south street near their pins.
 
 Partitions route on M1 to M6 and bring their power pins out on M6. The top routes signals up to M7 and carries
 power on M8 and M9, fed from bump sites on a 45 um pitch for each rail.
@@ -735,8 +739,8 @@ power on M8 and M9, fed from bump sites on a 45 um pitch for each rail.
 Outline
 ~~~~~~~
 
-The neighbor's quarter is the northeast quadrant, so the north row, which holds the ingress and bank 0 west of the
-quarter, sets half the width, and the bank row sets half the height. Either side is raised where the other row
+The neighbor's quarter is the northeast quadrant, so the north row, which holds banks 0 and 1 west of the
+quarter, sets half the width, and the south row sets half the height. Either side is raised where the other row
 needs more. Both are rounded up to 0.864 um, so that the quarter's edges fall on the 0.432 um grid.
 
 .. list-table::
@@ -744,23 +748,49 @@ needs more. Both are rounded up to 0.864 um, so that the quarter's edges fall on
 
    * - Width, north row from the west edge
      - um
-   * - die margin, row halo and 2.16 um of rows for the hit-pin buffers
-     - 3.59
-   * - ``u_ingress``
-     - 79.92
-   * - channel
-     - 0.86
+   * - die margin
+     - 0.432
    * - ``u_bank0``
-     - 61.34
+     - 59.184
+   * - channel
+     - 0.864
+   * - ``u_bank1``
+     - 59.184
    * - gap to the quarter
-     - 2.16
+     - 2.160
    * - north row
-     - 147.88
+     - 121.824
    * - die width, twice the row on the 0.864 um grid
-     - 296.35
+     - 243.648
 
-The south row needs only 228.35 um with the 40 um hub of the plan (the die margin, the hub, three banks, two
-channels and the east gap), so the north row sets the width, and the hub takes the rest, 106.70 um.
+With a hub of 40 um the south row would need only 233.536 um, so the north row sets the width, and the hub
+takes the rest of the south row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width, south row from the west edge
+     - um
+   * - die margin
+     - 0.432
+   * - row halo (1 um) and rows for the hit-pin buffers (2.16 um), to the 0.432 um grid
+     - 3.456
+   * - ``u_ingress``
+     - 68.256
+   * - hub
+     - 50.112
+   * - ``u_bank2``
+     - 59.184
+   * - channel
+     - 0.864
+   * - ``u_bank3``
+     - 59.184
+   * - gap to the east edge
+     - 2.160
+   * - die width
+     - 243.648
+
+The hub is therefore 50.112 x 135 um, and 2.456 um of rows stand west of the ingress.
 
 .. list-table::
    :header-rows: 1
@@ -768,101 +798,112 @@ channels and the east gap), so the north row sets the width, and the hub takes t
    * - Height from the south edge
      - um
    * - south street (20 um on the 0.048 um grid)
-     - 20.02
-   * - banks 1 to 3, whose top at 155.02 um asks for a die at least 310.03 um high
-     - 135.00
-   * - mid street
-     - 12.02
-   * - north row, the ingress being the taller
-     - 142.29
-   * - gap to the north edge
-     - 2.16
-   * - north row top with its gap, which sets the die height
-     - 311.49
-   * - die height on the 0.864 um grid
-     - 311.90
+     - 20.016
+   * - south row, banks 2 and 3 (the ingress is 134.730 um tall)
+     - 135.000
+   * - mid street (12 um rounded down to the 0.048 um grid, since it is a maximum)
+     - 11.976
+   * - north row, banks 0 and 1
+     - 135.000
+   * - gap to the north edge, at least
+     - 2.160
+   * - north row top with its gap
+     - 304.152
+   * - die height, twice the south row top (155.016 um) on the 0.864 um grid
+     - 310.176
 
-The quarter therefore starts at x = 148.18 and y = 155.95 um, 0.94 um above the bank row. After placement on the
-0.432 um grid, the trial floorplan has 1.30 um from the ingress to bank 0, 0.86 um between banks, 2.16 um from
-bank 0 to the quarter and 2.57 um above the north row, and 2.02 um of rows west of the ingress. The plan's outline
-was 240 x 312 um. It was widened because the ingress as placed, 79.9 um wide, is about twice the planned width.
+The south row sets the height, since twice its top (310.032 um) is more than the north row needs. The north row
+therefore has 8.184 um above it. The quarter starts at x = 121.824 and y = 155.088 um, 0.072 um above the south
+row. The ingress is 0.27 um lower than the banks, so the mid street is 12.246 um deep above it.
 
 Partition area
 ~~~~~~~~~~~~~~
 
-Each partition's floorplan script takes the cell area from synthesis, adds the exact area of the scan swap and
-15% for repair, hold buffers and the clock tree, adds the macros and divides by the target utilization. One side
-is fixed and the other follows from that area, rounded up to the 0.432 um grid.
+Each partition's floorplan script takes the cell area from synthesis, adds the exact area of the scan swap and an
+allowance for growth, adds the macros and divides by the target utilization. The height is fixed, and the width
+follows from that area, rounded up to the 0.432 um grid.
 
-- The bank's height is its SRAM columns, four SRAMs of 33.6 um on the 0.27 um row grid (a core of 134.46 um),
-  plus a row at the south and north edges.
-- The ingress's height is set at 142.5 um, which the row grid makes 142.29 um. It sets the north row, and with it
-  the top's height.
+- The bank's height is its SRAM columns, four SRAMs of 33.6 um from the first M4 track inside the core, on the
+  0.27 um row grid (a core of 134.46 um), plus a row at the south and north edges.
+- The ingress is given the bank's height of 135 um, so that it stands in the south row, and comes out at
+  134.73 um (a core of 134.19 um). Its core keeps a side margin of 0.432 um at the west and east edges.
+
+The growth allowance is what each partition's cells grew from the scan netlist to the clock-tree stage, with the
+chains ordered by clock leaf and hold repaired to the partitions' 15 ps margin: 6% in the bank (1,915 to
+2,025 um2) and under 1% in the ingress (4,639 to 4,666 um2).
 
 .. list-table::
    :header-rows: 1
 
-   * - Item, trial run
+   * - Item
      - Bank
      - Ingress
    * - cells from synthesis, um2
-     - 1,751.5
-     - 4,748.9
+     - 1,756.1
+     - 4,353.8
    * - scan swap, um2
      - 159.1
-     - 303.2
-   * - after 15% growth, um2
-     - 2,197.2
-     - 5,809.9
+     - 284.7
+   * - growth allowance
+     - 6%
+     - 1%
+   * - after growth, um2
+     - 2,030.2
+     - 4,685.0
    * - macros, um2
      - 2,247.2
      - 0
    * - core area at target, um2
-     - 8,230.4 at 54%
-     - 11,172.9 at 52%
+     - 7,921.0 at 54%
+     - 9,009.6 at 52%
+   * - core height, um
+     - 134.46
+     - 134.19
    * - outline, um
-     - 61.344 x 135.000
-     - 79.920 x 142.290
+     - 59.184 x 135.000
+     - 68.256 x 134.730
 
-The ingress came out at about twice the cell area that we had estimated from its flops before synthesis (about
-2,500 um2 at 16 window entries), and the bank close to its estimate. The window was then reduced to 14 entries
-to bring the block nearest its planned cell count. The figures above are from the trial at 16 entries. A larger
-window widens the ingress and with it the outline, so the window is set before the outline is locked.
+After routing, the same run reports 54% utilization in the bank and 52% in the ingress, tap cells included.
 
 Streets
 ~~~~~~~
 
-East-west signals in the streets run on M4 (0.048 um pitch) and M6 (0.064 um pitch). As in the design review,
-we count 88% of the tracks as usable once the power straps are in.
+East-west signals in the streets run on M2, M4 and M6. The streets report of the top's first global route draws
+a line across a street at a partition's edge and counts, on each of those layers, the nets whose route guides
+cross it. It sets them against the tracks that the router offers there after its 25% adjustment. The south
+street is 20.016 um deep and the mid street, measured above the ingress, 12.246 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - Street
-     - Width
-     - M4 tracks
-     - M6 tracks
-     - Usable
-     - East-west wires (estimate)
-   * - south
-     - 20.02 um
-     - 417
-     - 312
-     - 640
-     - 280 east of the hub
-   * - mid
-     - 11.98 um
-     - 250
-     - 187
-     - 384
-     - 160
+   * - Cut
+     - x, um
+     - M2, nets / tracks
+     - M4, nets / tracks
+     - M6, nets / tracks
+   * - south street, at the west edge of bank 2
+     - 122.256
+     - 167 / 417
+     - 181 / 312
+     - 96 / 234
+   * - south street, at the west edge of bank 3
+     - 182.304
+     - 185 / 417
+     - 125 / 312
+     - 36 / 234
+   * - mid street, at the east edge of the ingress
+     - 72.144
+     - 90 / 255
+     - 123 / 191
+     - 29 / 143
+   * - mid street, at the west edge of bank 1
+     - 60.480
+     - 77 / 255
+     - 92 / 191
+     - 20 / 143
 
-Each of banks 1 to 3 needs 93 wires between S1 and S2. That is 77 for its hit channel (valid, ready, drain, 10
-index bits and the 64-bit key), 13 toward the bank for the reset, the clear and the readout read, and 3 back for
-``drain_done`` and the two events. Its read data goes straight to its own slice and does not run along the
-street. The mid street carries bank 0's channel and control, plus its 65 bits of read data back to slice 0 in the
-hub. Both streets stay under half of their usable tracks, which leaves the rest to the stations and slices that
-sit in them. The first global route of the top confirms both widths before the outline is locked.
+The fullest cut is M4 in the mid street at the ingress's east edge, with 64% of its tracks, and no other layer of
+any cut uses more than 58%. The global route ended with no overflow on any layer, so both street widths stand.
 
 Pins
 ~~~~
@@ -873,34 +914,58 @@ Pins
    * - Edge
      - Pins
      - Count
-     - Length used
+     - Span
    * - top, west
      - hit ports
      - 328
-     - 142.3 um beside the ingress
+     - beside the ingress, y = 20.016 to 154.746 um
    * - top, south
-     - ``readout_data``, below each slice
-     - 256
-     - 64 below the hub and below each of banks 1 to 3
+     - ring, ``clk_ring``, resets, scan, ``readout_valid``, ``readout_ready``
+     - 139
+     - below the hub, x = 72.144 to 122.256 um
    * - top, south
-     - ring, clocks, resets, scan, ``readout_valid``, ``readout_ready``
-     - 140
+     - ``readout_data[127:0]``, slices 0 and 1
+     - 128
      - below the hub
+   * - top, south
+     - ``readout_data[191:128]``, slice 2
+     - 64
+     - below bank 2
+   * - top, south
+     - ``readout_data[255:192]``, slice 3
+     - 64
+     - below bank 3
+   * - top, south
+     - ``clk_core``
+     - 1
+     - x = 74.124 um, within the hub's span
    * - ingress, west
      - hit ports
      - 328
-     - 142.3 um
+     - 134.73 um
+   * - ingress, north
+     - lanes of banks 0 and 1
+     - 154
+     - 68.26 um
+   * - ingress, east
+     - lanes of banks 2 and 3, tile control, events, reset, scan
+     - 188
+     - 134.73 um
    * - ingress, south
-     - bank channels, tile control, events, reset, scan
-     - 342
-     - 79.9 um, about 21% of the M5 tracks
+     - ``clk_core``
+     - 1
+     - at the east corner, 2 to 6 um from the east edge
    * - bank, south
-     - hit channel, tile control, readout, events, reset, scan
+     - every port
      - 165
-     - the spine less 2 um at each end, about 41 um
+     - below the spine less 2 um at each end, x = 10.36 to 48.82 um
 
-Partition pins on the south edge use the vertical layers (M5, with M3 where needed), and those on the west edge
-the horizontal ones (M4 and M6).
+The top's ``clk_core`` is placed where the longest trunk run to a partition clock pin, north and then along a
+street, is shortest, kept 2 um inside the hub's span and on an M5 track. The trunk then runs north through the
+hub, where the top has rows, and the clock-tree stage stops with an error if a trunk repeater would fall over a
+partition. In the run the pin stands at x = 74.124 um, 221.3 um of run from the farthest partition clock pin.
+
+Pins on the north and south edges are on M5, and pins on the west and east edges on M4, at every level.
 
 Clock tree
 ----------
