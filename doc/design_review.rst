@@ -8,7 +8,7 @@ corrected plan added the R2 rows. Every fix is now part of the specification.
 Status of the covering test or run is one of planned (not yet written), written (exists, not yet run), run (ran,
 result still open) or passing. An assertion counts as written until a run with assertions enabled has passed. The
 statuses below come from ``make sim`` (the twelve bench runs, with the RTL assertions enabled), ``make model`` and
-the four-state reset simulation, all run on 22 December 2026 on the RTL as it stands.
+the four-state reset simulation, all run on 22 December 2026 on the RTL as it stands. DR-10 to DR-13 come from the whole ``make signoff`` of release 1.1 on 23 December.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,40 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
        carries the partitions' current.
      - The top's ``ir`` check, with each bank at the 64.5 mW of its own run and the bumps as sources: 1.58% on VDD and 1.48% on VSS against
        the top's 2%, 2.39% and 2.29% with the bank's own drop against 3% (passing, ``zrop-final``, *Routed top and its sign-off*).
+   * - DR-10
+     - The leaf order stops the top's routed ECO. With the top's chains ordered by clock leaf, the final stage's
+       detailed route ended with ``DRT-1231`` (no access point) on an untouched flop's ``SE`` pin, and the
+       stage finished only with a retry that read the pin from the log.
+     - high
+     - The final stage finds pins without a preferred access point in the database before each detailed route,
+       moves their cells to a free site beside them and routes their nets again, five tries at most. Where the
+       router still stops on a pin that the database gives access, access is computed again with more points a
+       pin, and then every signal net is routed again once, before the stage fails.
+     - The whole ``make signoff`` of release 1.1 with the leaf order at all three levels; its run record names
+       each retry. Run: the second clock round stopped on ``DRT-1231`` twice with no pin shown in the database, and the last step, routing every signal net again, completed the stage. The cell move has not fired in any run.
+   * - DR-11
+     - Trunk repeaters over the ingress. In the compact arrangement the 1.0 clock-pin rule puts ``clk_core``
+       below the ingress, and the trunk's repeaters would fall inside it, where the top has no rows. Two scripts
+       also located the hub and the south street from ``u_bank1``, which moves to the north row.
+     - medium
+     - ``clk_core`` is held within the hub's span (x = 74.1 um), and the trunk stops with an error if a
+       repeater would fall over a partition. The floorplan, pin and street scripts and the floorplan check find
+       the hub, rows and streets from the partitions' places.
+     - The top's clock-tree stage (no repeater over a partition, or it stops), and ``make check-floorplan``,
+       whose bad case with ``clk_core`` below bank 2 fails on the pin. Passing: ``clk_core`` at x = 74.1 um, no repeater stopped the stage, and the floorplan check passes at every level.
+   * - DR-12
+     - Skew margin under the leaf order. A trial reached 97.9 ps of flat skew with OCV against 100 ps, with the
+       partition pins 14.7 ps apart. One trim stage is about 16 ps, so the trim left a pin up to half a stage
+       early.
+     - medium
+     - A last trim round resizes the buffers in front of each partition clock pin on the extracted parasitics,
+       to land the pins within about 5 ps. On the trial top the pins went from 14.7 ps apart to 0.8 ps.
+     - ``make insertion-report`` on the whole ``make signoff`` of release 1.1. Run, open: the pins landed 1.8 ps apart, but flat skew is 102.9 ps against 100 ps, with the ingress tree at 210.3 ps setting the late end.
+   * - DR-13
+     - The hold-buffer inventory of the plan came from earlier builds, and the partitions repaired hold with a
+       20 ps margin against the top's 10 ps. With 20 ps, even links within one leaf needed buffers.
+     - low
+     - Figures restated from the release database. The specification derives each level's margin from the
+       losses after repair that release 1.0 showed: 15 ps in the partitions, 10 ps in the top.
+     - ``make own-checks``, hold-buffer share by level and flat, on the whole ``make signoff`` of release 1.1.
+       Passing: 1.56% flat (bank 1.67%, ingress 1.39%, top 1.53%) against 2%.

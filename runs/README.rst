@@ -229,5 +229,65 @@ lines and what went unchecked.
      - clean
      - core 84,457 um2, 55.3%
      - Scan order by clock leaf, and the whole sign-off run
+   * - partition clock-tree stage on 1.0's placements, chains by leaf, hold margins 5 to 20 ps
+     - partitions
+     - clock tree
+     - --
+     - --
+     - margin met
+     - --
+     - --
+     - 451 and 922 hold buffers at 15 ps
+     - Area recovery: scan order by leaf, smaller partitions and the compact top
+   * - compact top on placed partitions, commit 375cd95
+     - ``zrop``
+     - global route
+     - +21.5
+     - 0
+     - +10.0
+     - 0
+     - --
+     - die 75,574 um2
+     - Area recovery: scan order by leaf, smaller partitions and the compact top
+   * - first run of the 1.1 flow, commit 375cd95
+     - all
+     - bank sign-off (IR 1.08% FAIL), top final stage (DRT-1231)
+     - +181.1 bank
+     - 0
+     - +8.6 bank
+     - 0
+     - clean
+     - bank 59.184 x 135 um
+     - Area recovery: scan order by leaf, smaller partitions and the compact top
+   * - whole ``make signoff``, clean clone of 58f640f
+     - ``zrop_bank``
+     - SIGNOFF FAIL (slew)
+     - +202.2
+     - 0
+     - +6.4
+     - 0
+     - clean
+     - core 7,958 um2, 53.7%
+     - Area recovery: scan order by leaf, smaller partitions and the compact top
+   * - the same
+     - ``zrop_ingress``
+     - SIGNOFF PASS
+     - +48.8
+     - 0
+     - +10.2
+     - 0
+     - clean
+     - core 9,043 um2, 51.8%
+     - Area recovery: scan order by leaf, smaller partitions and the compact top
+   * - the same, sign-off by hand
+     - ``zrop``
+     - SIGNOFF FAIL (levels)
+     - +44.4 (+33.9 flat)
+     - 0
+     - +9.9 (+7.2 flat)
+     - 0
+     - clean
+     - die 75,574 um2
+     - Area recovery: scan order by leaf, smaller partitions and the compact top
 
 The sign-off figures of the whole runs are kept in ``signoff.csv``, which the command writes with ``--record``.
