@@ -44,7 +44,7 @@ compact top*).
 - Both release 1.1 targets are met: hold buffers are 1.56% of the flat cell area against 2%, and the die is
   75,573.8 um2 against 78,000 um2.
 
-The three misses stand in `signoff/pending` with their figures. `signoff run --release` and `make handoff` were
+The three misses stand in `signoff/pending` with their figures. The ingress's clock latency is also 0.3 ps over its 210 ps bound, which no own script judges yet. `signoff run --release` and `make handoff` were
 not run for release 1.1.
 
 The RTL is frozen at commit 903be17. A later RTL change needs a reason from a report, a review or a failing test.
@@ -94,7 +94,7 @@ are estimates where they involve the SRAMs or the top.
 | Cells | about 106,000 | 106,873 at synthesis; 112,478 routed, flat: 77,009 logic, 18,050 scan flops, 3,509 hold buffers, 6,554 repeaters, 3,248 clock tree, 2,054 tie cells, 2,047 port buffers and 7 other flops (taps, fill and decap not counted) | *Cell count at synthesis*, `make cell-breakdown` |
 | Bank utilization | 54% within 2 points | 53.7% | `make own-checks` |
 | Ingress utilization | 52% within 2 points | 51.8% | `make own-checks` |
-| Partition clock latency | 200 ps within 10 ps | 208.7 ps bank, 210.3 ps ingress, the mean at the port registers at SS | `zrop_bank-final`, `zrop_ingress-final` |
+| Partition clock latency | 200 ps within 10 ps | 208.7 ps bank, 210.3 ps ingress (0.3 ps over, open; no own script judges it), the mean at the port registers at SS | `zrop_bank-final`, `zrop_ingress-final` |
 | SRAM clock pins ahead of the flops | 15 ps | -2.9 to 14.3 ps at SS, on global-route estimates | the bank's global-route stage |
 | Insertion delay, flat | 595 ps | 435.1 ps at SS with OCV (288.0 ps at FF) | `make insertion-report` |
 | Skew, flat with OCV | 100 ps | 102.9 ps at SS, open (47.6 ps without OCV; 77.5 ps at FF) | `make insertion-report` |
