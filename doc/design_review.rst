@@ -152,8 +152,9 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - high
      - The final stage finds pins without a preferred access point in the database before each detailed route,
        moves their cells to a free site beside them and routes their nets again, five tries at most. Where the
-       router still stops on a pin that the database gives access, access is computed again with more points a
-       pin, and then every signal net is routed again once, before the stage fails.
+       router still stops on a pin that the database gives access, every signal net is routed again once,
+       before the stage fails. A middle step of release 1.1, access computed again with 6 points a pin, never
+       cleared such a stop and was dropped after that run.
      - The whole ``make signoff`` of release 1.1 with the leaf order at all three levels; its run record names
        each retry. Run: the second clock round stopped on ``DRT-1231`` twice with no pin shown in the database, and the last step, routing every signal net again, completed the stage. The cell move has not fired in any run.
    * - DR-11

@@ -974,7 +974,9 @@ Clock tree
 pins with the same latency, within 15 ps, so every bank sees one context and one set of partition constraints
 holds for all four. Each partition builds its own tree to one internal latency target, 200 ps within 10 ps,
 which is the same for both partitions. The top's own flops are clocked at the pin latency plus the partition
-latency, so they land with the partitions' flops.
+latency, so they land with the partitions' flops. The top's final stage takes the partition latency as routed,
+the mean of the flops' arrivals that each partition's abstract stage reports, since the partitions' constraints
+count their port delays from that mean.
 
 SRAM clock pins may lead the flops of their bank by at most 15 ps. A lead helps the SRAMs' hold, but it shrinks
 at FF to about half, while the 50 ps hold does not. The SRAM inputs therefore get hold cells, about 100 nets a

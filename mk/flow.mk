@@ -135,7 +135,7 @@ build/$(1)/7_route.odb: build/$(1)/7_route.hash
 	$(call flow_run,$(1),detail_route.tcl,7_route)
 
 build/$(1)/final.hash: flow-always build/$(1)/7_route.odb build/$(1)/1_synth.sdc $$(flow_route_inputs_$(1)) \
-		flow/scripts/final.tcl $(wildcard flow/scripts/final_$(1).tcl)
+		flow/scripts/final.tcl flow/scripts/eco.tcl $(wildcard flow/scripts/final_$(1).tcl)
 	$$(call flow_hash)
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.hash
@@ -166,7 +166,8 @@ build/$(1)/abstract.hash: flow-always build/$(1)/final.odb build/$(1)/final.spef
 		$$(flow_inputs_$(1)) flow/scripts/abstract.tcl flow/scripts/clock_arrivals.tcl
 	$$(call flow_hash)
 
-build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1)_fast.lib &: build/$(1)/abstract.hash
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1)_fast.lib \
+		build/$(1)/$(1)_latency.rpt &: build/$(1)/abstract.hash
 	$(call flow_run,$(1),abstract.tcl,5_abstract_slow) FLOW_CORNERS=slow
 	$(call flow_run,$(1),abstract.tcl,5_abstract_typ) FLOW_CORNERS=typ
 	$(call flow_run,$(1),abstract.tcl,5_abstract_fast) FLOW_CORNERS=fast
@@ -183,6 +184,9 @@ $(foreach partition,$(flow_partitions),$(eval $(call flow_abstract,$(partition))
 build/zrop/2_floorplan.hash: $(foreach partition,$(flow_partitions),build/$(partition)/$(partition).lef)
 build/zrop/4_2_gpl.hash build/zrop/4_3_stitch.hash build/zrop/placed.hash build/zrop/reports/place.hash: \
 	$(foreach partition,$(flow_partitions),build/$(partition)/$(partition)_slow.lib)
+
+# The top's final stage aims its flops at the partitions' latency as routed.
+build/zrop/final.hash: $(foreach partition,$(flow_partitions),build/$(partition)/$(partition)_latency.rpt)
 
 # The top's stream takes in the partitions' own.
 build/zrop/9_stream.hash: $(foreach partition,$(flow_partitions),build/$(partition)/final.gds)

@@ -22,6 +22,15 @@ foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direct
   }
 }
 
+# The routed tree's arrivals at the slow corner, without derates, for the top: its flops
+# aim at the partitions' mean latency as built, not at the plan's figure.
+if {$corners eq "slow"} {
+  set channel [open $build/${design}_latency.rpt w]
+  puts $channel "# Clock arrivals at the sinks of the routed $design, slow corner, extracted, no derates (abstract.tcl)"
+  report_clock_arrivals view $channel
+  close $channel
+}
+
 write_timing_model -library_name ${design}_$corners -cell_name $design $build/${design}_$corners.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

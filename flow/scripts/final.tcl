@@ -3,6 +3,32 @@ source flow/scripts/clock_arrivals.tcl
 set ::clock_tree_built 1
 read_design $build/7_route.odb
 
+# SLEW ON THE ROUTED PARTITION
+# A partition's repairs ran on global-route estimates, which can be far from the routed
+# wire: in the release 1.1 run, one of the bank's placement buffer trees (a BUFx10 with
+# 99 loads in a 10 x 11 um patch of the valid array) read 177 ps of slew at global route
+# and 362 ps extracted, against 320 ps allowed. The routed partition is therefore
+# extracted, and while slew or capacitance misses remain, repair_design works on the
+# extracted parasitics, its new and resized cells are legalized and their nets routed
+# again, three rounds at most. The top repairs in its own final stage.
+set extract_rounds 3
+if {![llength [env_list FLOW_PARTITIONS]]} {
+  source flow/scripts/eco.tcl
+  eco_extract routed
+  eco_report routed
+  for {set round 1} {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {incr round} {
+    if {$round > $extract_rounds} {
+      error "slew or capacitance misses remain after $extract_rounds rounds of repair on extracted parasitics"
+    }
+    report_check_types -max_slew -max_capacitance -violators
+    eco_round electrical_$round {
+      repair_design -slew_margin 10 -cap_margin 10
+    }
+    eco_extract electrical_$round
+    eco_report electrical_$round
+  }
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect

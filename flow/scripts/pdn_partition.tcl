@@ -17,7 +17,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x [[$block getCoreArea] xMin]
 set strap_pitch 5.4
-set strap_pair [expr {0.12 + 0.072 + 0.12}]
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pair [expr {2 * $strap_width + $strap_spacing}]
 set m5_offset 0.3
 set sram_spans {}
 foreach inst [$block getInsts] {
@@ -53,7 +55,8 @@ if {[llength $sram_spans]} {
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
