@@ -58,7 +58,7 @@ insertion-report:
 		--threads $(own_checks_threads) --out $(own_checks_out)/insertion/$(own_checks_top)
 
 # Before the clock tree the report must refuse the ideal clocks. Once the top is routed, every
-# late cell delay is raised by half instead, and insertion and skew must both fail.
+# late cell delay is raised by half instead, and insertion, skew and partition latency must all fail.
 insertion-report-bad:
 	@mkdir -p $(own_checks_out)/insertion-bad
 	@! $(own_checks_run) python3 scripts/insertion_report.py --top $(own_checks_top) $(own_checks_stage_flag) \
@@ -66,7 +66,7 @@ insertion-report-bad:
 		--out $(own_checks_out)/insertion-bad/$(own_checks_top) > $(own_checks_out)/insertion-bad/$(own_checks_top).log 2>&1 || \
 		{ cat $(own_checks_out)/insertion-bad/$(own_checks_top).log; echo "insertion_report.py passed a slow tree"; exit 1; }
 	@grep '^INSERTION\|^  insertion\|^  skew' $(own_checks_out)/insertion-bad/$(own_checks_top).log
-	@grep -q '^INSERTION FAIL .*\(no clock tree\|insertion and skew over the limit\)' \
+	@grep -q '^INSERTION FAIL .*\(no clock tree\|insertion, skew and partition latency over the limit\)' \
 		$(own_checks_out)/insertion-bad/$(own_checks_top).log || \
 		{ echo "insertion_report.py failed the slow tree for another reason"; exit 1; }
 	@echo "insertion_report.py failed, as it must"

@@ -16,7 +16,10 @@ SRAM = "fakeregfile_128x64"
 SRAM_CLOCKS = ("rclk", "wclk")
 UNTRACED_INPUTS = ("clk_core", "clk_ring", "scan_en", "scan_mode")
 WORST_PINS = 3
-EXCERPT_HEADS = (f"{CLOCK} flat", "insertion at the interfaces", "INSERTION")
+# The plan's internal latency of a partition, from its clock pin to its registers, at SS without OCV.
+LATENCY_PS = 200.0
+LATENCY_TOLERANCE_PS = 10.0
+EXCERPT_HEADS = (f"{CLOCK} flat", "insertion at the interfaces", "partition latency", "INSERTION")
 
 
 class Failed(Exception):
@@ -210,6 +213,37 @@ def edge_times(arrivals, pin, falling):
     return (early_fall, late_fall) if falling else (early_rise, late_rise)
 
 
+# PARTITION LATENCY
+def partition_latency(core, arrivals, instances):
+    """{instance: (mean, registers, entry)}: the mean arrival at an instance's register clock pins less the
+    arrival at the last top-level pin of their clock path, the trunk's last output, both without OCV (the
+    mean of the early and late arrival)."""
+    found = {}
+    for instance in sorted(instances):
+        latencies = []
+        entries = set()
+        for pin, (owner, kind, _, path) in core.items():
+            if owner != instance or kind != "register":
+                continue
+            flags = []
+            inverted = False
+            for node, inverts, _, _ in reversed(path):
+                flags.append(inverted)
+                inverted ^= inverts
+            flags.reverse()
+            outside = [(node, flag) for (node, _, _, scope), flag in zip(path, flags) if scope == ""]
+            if not outside:
+                raise Failed(f"the clock path of {pin} has no top-level pin ahead of {instance}")
+            node, flag = outside[-1]
+            early, late = edge_times(arrivals, node, flag)
+            latencies.append((arrivals[pin][0] + arrivals[pin][1]) / 2 - (early + late) / 2)
+            entries.add(node)
+        if not latencies:
+            raise Failed(f"{instance} has no register clocked by {CLOCK}")
+        found[instance] = (sum(latencies) / len(latencies), len(latencies), ", ".join(sorted(entries)))
+    return found
+
+
 # SKEW
 def worst_skew(sinks, arrivals):
     """The largest late arrival at one sink less the early arrival at another, less the early-to-late
@@ -373,6 +407,7 @@ def main():
         text = flat.session("scripts/insertion_delay.tcl", args.top, "func", "FF", design_inputs, folder,
                             "arrivals_ff", args.case)
         arrivals_ff = read_arrivals(text, wanted)
+        latencies = partition_latency(core, arrivals, design.instances)
     except (Failed, flat.Failed, netlist.NetlistError, cell_models.ModelError) as error:
         say(f"INSERTION FAIL {args.top}: {error}")
         finish(1)
@@ -407,6 +442,18 @@ def main():
                 rows.append((owner, f"SRAM {clock}", sorted(pin for pin in srams if pin.endswith(f"/{clock}"))))
     interfaces(say, rows, core, arrivals)
 
+    # PARTITION LATENCY
+    say()
+    say(f"partition latency, from the trunk's last output to the registers, at SS without OCV (plan: "
+        f"{LATENCY_PS:g} ps within {LATENCY_TOLERANCE_PS:g} ps)")
+    latency_failed = []
+    for instance, (mean, count, entry) in latencies.items():
+        within = abs(mean - LATENCY_PS) <= LATENCY_TOLERANCE_PS
+        if not within:
+            latency_failed.append(instance)
+        say(f"  {instance:10} {count:6} registers, mean {mean:6.1f} ps, {'within' if within else 'outside'} the "
+            f"bound, from {entry}")
+
     # TABLES
     for owner in owners:
         mine = [pin for pin, sink in core.items() if sink[0] == owner]
@@ -418,12 +465,15 @@ def main():
         table(say, f"{owner} (ps, earliest early, mean, latest late arrival)", rows)
 
     say()
-    verdicts = [("insertion", insertion <= INSERTION_LIMIT_PS), ("skew", skew <= SKEW_LIMIT_PS)]
+    verdicts = [("insertion", insertion <= INSERTION_LIMIT_PS), ("skew", skew <= SKEW_LIMIT_PS),
+                ("partition latency", not latency_failed)]
     failed = [name for name, passed in verdicts if not passed]
     if failed:
-        say(f"INSERTION FAIL {args.top}: {' and '.join(failed)} over the limit")
+        named = failed[0] if len(failed) == 1 else f"{', '.join(failed[:-1])} and {failed[-1]}"
+        say(f"INSERTION FAIL {args.top}: {named} over the limit")
         finish(1)
-    say(f"INSERTION PASS {args.top}: insertion {insertion:.1f} ps, skew {skew:.1f} ps")
+    say(f"INSERTION PASS {args.top}: insertion {insertion:.1f} ps, skew {skew:.1f} ps, partition latency "
+        f"{min(mean for mean, _, _ in latencies.values()):.1f} to {max(mean for mean, _, _ in latencies.values()):.1f} ps")
     finish(0)
 
 
