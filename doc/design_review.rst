@@ -8,7 +8,7 @@ corrected plan added the R2 rows. Every fix is now part of the specification.
 Status of the covering test or run is one of planned (not yet written), written (exists, not yet run), run (ran,
 result still open) or passing. An assertion counts as written until a run with assertions enabled has passed. The
 statuses below come from ``make sim`` (the twelve bench runs, with the RTL assertions enabled), ``make model`` and
-the four-state reset simulation, all run on 22 December 2026 on the RTL as it stands. DR-10 to DR-13 come from the whole ``make signoff`` of release 1.1 on 23 December.
+the four-state reset simulation, all run on 22 December 2026 on the RTL as it stands. DR-10 to DR-13 come from the whole ``make signoff`` runs of release 1.1 on 23 and 24 December (commits 58f640f and 272c4c0).
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
        before the stage fails. A middle step of release 1.1, access computed again with 6 points a pin, never
        cleared such a stop and was dropped after that run.
      - The whole ``make signoff`` of release 1.1 with the leaf order at all three levels; its run record names
-       each retry. Run: the second clock round stopped on ``DRT-1231`` twice with no pin shown in the database, and the last step, routing every signal net again, completed the stage. The cell move has not fired in any run.
+       each retry. Run: in the run of commit 58f640f the second clock round stopped on ``DRT-1231`` twice with no pin shown in the database, and the last step, routing every signal net again, completed the stage. In the release run (commit 272c4c0) every round routed at the first try. The cell move has not fired in any run.
    * - DR-11
      - Trunk repeaters over the ingress. In the compact arrangement the 1.0 clock-pin rule puts ``clk_core``
        below the ingress, and the trunk's repeaters would fall inside it, where the top has no rows. Two scripts

@@ -7,18 +7,23 @@ Saltation-ZROP is handed to chip integration as three hardened levels: the top `
 be opened and timed flat. What the block does at its ports is given in *Saltation-ZROP interface*, and the plan
 behind the figures below in *Saltation-ZROP specification*.
 
-These notes describe release 1.0 (tag ``v1.0``, commit d93cc5b). One ``make signoff`` from a clean clone of that
-commit rebuilt every level and gave SIGNOFF PASS at each, and the own scripts passed; two misses of the own
-floorplan check are listed at the end. Figures name the run that made them. ``zrop_bank-final``,
-``zrop_ingress-final`` and ``zrop-final`` are that run's sign-off runs, and the ``make`` targets are the project's
-own checks on the same databases.
+These notes describe release 1.1 (commit 272c4c0), which replaces release 1.0 (tag ``v1.0``, commit d93cc5b).
+For the chip, release 1.1 changes the outline, the pin positions and the bump sites. The ports, their budgets, the
+resets, the scan protocol and the register ring are those of release 1.0.
+
+One ``make signoff`` from a clean clone rebuilt every level. The flow ran at commit 76efebc, and the clone was
+brought to commit 272c4c0 before the first sign-off run. The commits between change only the insertion report
+and the sign-off's open items. Sign-off gave SIGNOFF PASS at ``zrop_bank-final``, ``zrop_ingress-final`` and
+``zrop-final``, and every own script passed (scan shift, latency, four-state reset, floorplan check at every
+level, flat timing, insertion report and own targets). Figures name the run that made them. ``zrop_bank-final``, ``zrop_ingress-final`` and ``zrop-final`` are that
+run's sign-off runs, and the ``make`` targets are the project's own checks on the same databases.
 
 Outline
 -------
 
-The die is a 272.160 x 311.904 um rectangle whose northeast quarter (x > 136.080 um, y > 155.952 um) belongs to
+The die is a 243.648 x 310.176 um rectangle whose northeast quarter (x > 121.824 um, y > 155.088 um) belongs to
 the ray-traversal unit's shared cache. The quarter carries routing blockages on every layer from M1 to M9 and a
-placement blockage, and the block has no cell, wire, via or pin in it. The L that remains is 63,666 um2.
+placement blockage, and the block has no cell, wire, via or pin in it. The L that remains is 56,680 um2.
 
 .. list-table::
    :header-rows: 1
@@ -27,31 +32,32 @@ placement blockage, and the block has no cell, wire, via or pin in it. The L tha
      - Origin (um)
      - Size (um)
    * - ``u_ingress``
-     - 3.456, 167.040
-     - 67.824 x 142.290
+     - 3.888, 20.016
+     - 68.256 x 134.730
    * - ``u_bank0``
-     - 72.576, 167.040
-     - 61.344 x 135.000
+     - 0.432, 166.992
+     - 59.184 x 135.000
    * - ``u_bank1``
-     - 84.240, 20.016
-     - 61.344 x 135.000
+     - 60.480, 166.992
+     - 59.184 x 135.000
    * - ``u_bank2``
-     - 146.448, 20.016
-     - 61.344 x 135.000
+     - 122.256, 20.016
+     - 59.184 x 135.000
    * - ``u_bank3``
-     - 208.656, 20.016
-     - 61.344 x 135.000
+     - 182.304, 20.016
+     - 59.184 x 135.000
 
-All five partitions are placed in the same orientation (R0). The hub (top logic) fills the south row west of bank 1,
-the south street is the 20 um below the bank row, and the mid street the 12 um between the bank row and the north
-row. The outline is wider than the plan's 240 um because the ingress as placed is about twice its planned width
-(*Saltation-ZROP specification*, Outline).
+All five partitions are placed in the same orientation (R0). Banks 0 and 1 stand in the north row. The south row
+holds, from west to east, the ingress, the hub (top logic, 50.112 um wide) and banks 2 and 3. The south street is
+the 20 um below the south row, and the mid street the 11.976 um between the rows. The north row sets the die's
+width and the south row its height (*Saltation-ZROP specification*, Floorplan).
 
 Pins
 ----
 
-Signal pins are on the west and south edges of the die, read from the routed top. The north and east edges and
-the quarter's edges carry none.
+Signal pins are on the west and south edges of the die, read from the top's placed database in that run. The
+north and east edges and the quarter's edges carry none. Every pin of the south edge but the readout data of banks
+2 and 3 lies below the hub (x = 72.144 to 122.256 um).
 
 .. list-table::
    :header-rows: 1
@@ -63,34 +69,36 @@ the quarter's edges carry none.
    * - west
      - ``hitN_valid``, ``hitN_ready``, ``hitN_data`` (328)
      - M4
-     - y = 191.8 to 305.6, beside the ingress
+     - y = 88.7 to 153.5, beside the ingress
    * - south
-     - ``readout_data[64s+63:64s]`` below slice s (256)
+     - ``readout_data[64s+63:64s]`` of slice s (256)
      - M5
-     - x = 66.9 to 84.2 (s = 0), 88.1 to 128.0, 146.5 to 179.2, 208.7 to 229.5
+     - x = 72.2 to 79.3 (s = 0) and 89.2 to 110.5 below the hub, 122.3 to 143.9 below bank 2, 182.4 to 209.1
+       below bank 3
    * - south
      - ``readout_valid``, ``readout_ready``
      - M5
-     - x = 78.2, 78.4
+     - x = 84.9, 79.4
    * - south
      - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``, ``ring_node_id`` (100)
      - M5
-     - x = 39.1 to 48.8
+     - x = 101.8 to 114.0
    * - south
      - ``clk_ring``, ``rst_ring_n``, ``clk_core``, ``rst_core_n``
      - M5
-     - x = 39.2, 46.5, 48.2, 51.0
+     - x = 101.7, 102.7, 74.1, 84.8
    * - south
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (34)
      - M5
-     - x = 0.7 to 83.6
+     - x = 72.7 to 122.2
    * - top face
      - ``VDD``, ``VSS``
      - M9
-     - the M9 straps of the grid (48 and 49 shapes)
+     - the M9 straps of the grid (43 and 44 shapes)
 
-Signals of the top route up to M7. Inside the top, the partitions' pins are on M5 at their south edges, and the
-ingress's hit pins on M4 at its west edge.
+Signals of the top route up to M7. Inside the top, the banks' pins are on M5 at their south edges. The ingress
+has its hit pins on M4 at its west edge, the lanes of banks 0 and 1 on M5 at its north edge, its other ports on M4
+at its east edge, and its clock pin on M5 at its south edge, 6 um from the east corner.
 
 Power
 -----
@@ -102,11 +110,16 @@ quarter.
 
 The chip must feed the block from bumps on a 45 um pitch for each rail, as the top's IR-drop sign-off assumes.
 VDD and VSS columns alternate every 22.5 um, and each bump's 16 um pad feeds its rail's M9 straps under it. That is
-30 bumps a rail:
+30 VDD and 27 VSS bumps:
 
 - VDD columns at x = 16.6, 61.6 and 106.6 um, rows at y = 22.5 + 45k um for k = 0 to 6.
-- VDD columns at x = 151.6, 196.6 and 241.6 um, rows at y = 22.5, 67.5 and 112.5 um.
-- VSS columns 19.7 um east of each VDD column (x = 36.3, 81.3, 126.3, 171.3, 216.3 and 261.3 um), on the same rows.
+- VDD columns at x = 151.6, 196.6 and 241.6 um, rows at y = 22.5, 67.5 and 112.5 um. The column at x = 241.6 um
+  reaches only two straps, because the die ends at x = 243.648 um.
+- VSS columns 19.7 um east of each VDD column but the last (x = 36.3, 81.3, 126.3, 171.3 and 216.3 um), on the
+  same rows.
+
+Above the quarter's south edge, the pads of the VSS column at x = 126.3 um lie mostly over the quarter. The
+sign-off feeds each of these four bumps through the one strap west of the quarter (x = 117.9 um).
 
 Static IR drop is limited to 3% a rail at SS (18.9 mV at 0.63 V), shared as 2% for the top and 1% inside each
 partition, since the drops of the levels add.
@@ -120,24 +133,26 @@ partition, since the drops of the levels add.
      - Run
    * - ``zrop_bank``
      - 1%
-     - 0.81%
+     - 0.79% VDD, 0.85% VSS
      - ``zrop_bank-final``
    * - ``zrop_ingress``
      - 1%
-     - 0.26%
+     - 0.21% VDD, 0.21% VSS
      - ``zrop_ingress-final``
    * - ``zrop``
      - 2%
-     - 1.58% VDD, 1.48% VSS
+     - 1.86% VDD, 1.90% VSS
      - ``zrop-final``
    * - top and partition together
      - 3%
-     - 2.39% VDD, 2.29% VSS
+     - 2.66% VDD, 2.76% VSS
      - ``make own-checks``
 
-The block draws 272.0 mW at SS in the sign-off workload, 266.1 mW of it in the partitions and 64.5 mW in each
-bank (``zrop-final``, ``zrop_bank-final``). Every IR run counts 7.7 mW for each of the 32 SRAMs: the 4.7 mW of
-the SRAM's own model and the specification's 3 mW, which the locked limits add on top. The specification assumed
+The block draws 271.9 mW at SS in the sign-off workload,
+266.1 mW
+of it in the partitions and 64.5 mW in each bank
+(``zrop-final``, ``zrop_bank-final``, ``zrop_ingress-final``). Every IR run counts 7.7 mW for each of the 32 SRAMs: the 4.7 mW of the
+SRAM's own model and the specification's 3 mW, which the locked limits add on top. The specification assumed
 3 mW in all, so the drops above are pessimistic for the SRAMs, and the 4.7 mW itself comes from the SRAM's
 typical-only view.
 
@@ -161,38 +176,47 @@ the difference out of its own side of each budget.
      - Run
    * - ``clk_core``
      - mean arrival at the top's port registers
-     - 380.9 ps
-     - 293.0 ps
-     - 245.0 ps
+     - 384.0 ps
+     - 294.7 ps
+     - 245.1 ps
      - ``zrop-final``
    * - ``clk_core``
-     - mean arrival at each partition instance, flat
-     - 365.8 to 374.5 ps
+     - mean arrival at each partition instance's clock sinks, flat
+     - 385.2 to 395.0 ps
      - --
-     - 232.0 to 248.9 ps
-     - ``make port-budgets``
+     - --
+     - ``make insertion-report``
+   * - ``clk_core``
+     - partition latency, trunk's last output to the registers, flat without OCV
+     - 197.9 to 199.0 ps in the banks, 208.1 ps in the ingress
+     - --
+     - --
+     - ``make insertion-report``
    * - ``clk_core``
      - latest insertion delay, flat with OCV
-     - 421.5 ps
+     - 433.4 ps
      - --
-     - 276.3 ps
+     - 286.9 ps
      - ``make insertion-report``
    * - ``clk_core``
      - skew of all registers and SRAM clock pins, flat with OCV
-     - 89.8 ps
+     - 90.2 ps
      - --
-     - 67.5 ps
+     - 69.6 ps
      - ``make insertion-report``
    * - ``clk_ring``
      - mean arrival at the ring node's port registers
-     - 67.0 ps
-     - 50.6 ps
-     - 41.6 ps
+     - 67.3 ps
+     - 50.9 ps
+     - 41.9 ps
      - ``zrop-final``
 
-The top's trunk reaches the five partition clock pins within 11.1 ps at SS, routed and extracted, after the
-final stage's clock trim, and each partition builds its own tree to 200 ps. The two clocks meet only at the ring
-crossing, whose paths are bounded to one core period without clock latency and have no hold check.
+The top's trunk reaches the five partition clock pins within
+1.3 ps
+at SS, routed and extracted, after the final stage's clock trim, and each partition builds its own tree to 200 ps. The trim sets the top's flops at the pin latency plus the partitions'
+mean latency as routed, which is 199.2 ps in the bank and 209.5 ps in the ingress (slow corner, extracted, without
+derates, from each partition's abstract stage). The two clocks meet only at the ring crossing, whose paths are
+bounded to one core period without clock latency and have no hold check.
 
 Resets
 ------
@@ -232,8 +256,8 @@ Scan
 There are 16 chains, each in one clock domain and one level, so no lockup latch is needed. The chip's test
 controller holds ``scan_en``, ``scan_mode`` and ``scan_in`` low in function mode. In shift mode it holds
 ``scan_en``, ``scan_mode``, ``rst_core_n`` and ``rst_ring_n`` high and runs both clocks at 100 MHz. The top's
-scan pins then take 3.0 ns of input and output delay. The kit's scan flop has only an inverted output, so some
-chains invert the pattern.
+scan pins then take 3.0 ns of input and output delay. The kit's scan flop has only an inverted output, so a chain
+of an odd number of flops inverts the pattern.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +288,9 @@ chains invert the pattern.
      - 128
      - as shifted in
 
-The chains hold 18,050 flops, and every one was shifted through in simulation on the routed netlists
-(``make scan-shift``). The longest chain takes 13.2 us to load at 100 MHz.
+The chains hold 18,050 flops, as stitched by each level's placement and ordered by clock leaf in its clock-tree
+stage, and none is longer than the specification's 1,350 flops. The longest chain takes 13.2 us to load at
+100 MHz. Every flop of all 16 chains was shifted through in simulation on the routed netlists (``make scan-shift``).
 
 Register ring
 -------------
@@ -280,14 +305,16 @@ Port budgets
 ------------
 
 The partition SDCs of function and shift mode are the budgets that integration receives for the partitions.
-They are derived, and compared with the routed top in flat timing, in *Partition port budgets*. The top's own SDCs
-give the block's I/O budgets above.
+They are derived in *Partition port budgets* and did not change in release 1.1. The top's own SDCs give the
+block's I/O budgets above. *Partition port budgets*, In flat timing, compares them with release 1.1's routed
+levels in flat timing (``make port-budgets``).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each level under ``build/handoff``, with a manifest that records the
-commit, a checksum of every source and how each file was made.
+commit, a checksum of every source and how each file was made. For release 1.1 it was run on the release build,
+and each manifest names commit 272c4c0 with uncommitted changes (the sign-off figures that ``--record`` wrote).
 
 .. list-table::
    :header-rows: 1
@@ -333,32 +360,23 @@ Some figures rest on models that are not sign-off quality, and are estimates:
 - The top's own sign-off (``zrop-final``) sees the partitions only through their abstracts. Its timing, its
   clock latency and its IR drop, which takes the partitions' power from their own runs, are estimates, and so
   are the top's Liberty views.
-- Flat timing, the insertion report and the port budgets in flat timing read the partitions' own netlists and
-  parasitics. They rest on the SRAM view alone.
-- The pin-matching figure of the top's trunk (11.1 ps) comes from the final stage's own extraction, with the
-  partitions' abstracts.
+- Flat timing and the insertion report read the partitions' own netlists and parasitics. They rest on the SRAM
+  view alone.
+- The pin-matching figure of the top's trunk comes from the final stage's own extraction, with the partitions'
+  abstracts.
 
 Open items
 ----------
 
-.. list-table::
-   :header-rows: 1
+Release 1.0's two open items, the chains of the ingress (1,302 flops) and of the top (1,321 flops) against 1,300
+a chain, are closed. The specification now bounds a chain at 1,350 flops (*Saltation-ZROP specification*, Scan and
+clock gating), and the own floorplan check holds every level to it (``make check-floorplan``).
 
-   * - Item
-     - Figure
-     - Limit
-     - Run
-   * - scan chains of the ingress
-     - three chains of 1,302 flops each; the specification gives the ingress three of the sixteen chains
-     - 1,300 a chain
-     - ``make check-floorplan-zrop_ingress``
-   * - scan chains of the top
-     - four core-clock chains of 1,321 flops each; the sixteen scan ports fix the count of chains
-     - 1,300 a chain
-     - ``make check-floorplan-zrop``
+The flat skew, which read 102.9 ps at SS with OCV in an earlier build of release 1.1 (commit 58f640f), is
+90.2 ps in this run against 100 ps (``make insertion-report``). Its early end was a top slice flop, and the flow of
+commit 76efebc aims the top's flops at the partitions' routed mean latency instead (Clocks above). Release 1.1 has
+no open item.
 
-Both stand in the sign-off's open items. Every other target passed in the whole ``make signoff`` of 23 December
-(commit d93cc5b), which is release 1.0: flat skew 89.8 ps at SS with OCV against 100 ps, insertion 421.5 ps
-against 595 ps, and the mid street 11.98 um against 12 um. The flat check of the port budgets also shows the top
-over its share at some ports and below zero for hold at others (*Partition port budgets*, In flat timing). No
-flat slack is negative there, so these are not open items.
+The mid street is 11.976 um wide against the 12 um allowed, read from the top's placed database. The flat check
+of the port budgets shows the top over its share at some ports and below zero for hold at others (*Partition port
+budgets*, In flat timing). No flat slack is negative there, so these are not open items.

@@ -202,20 +202,20 @@ its partition side is measured. The session must find that net without a load, o
 
 .. include:: port_budgets_flat.rst
 
-What the table shows, for the databases of the whole ``make signoff`` of 23 December:
+What the table shows, for the databases of the whole ``make signoff`` of release 1.1 (commit 272c4c0):
 
 - Every partition side is inside its budget. The largest uses are at the ingress's reset and tile
-  control inputs (432 ps of 606), its bank readies (385 to 424 ps of 606) and the banks' read data
-  (up to 380 ps of 606).
-- The top is over its budget at the ingress's hit ports, with 524 to 525 ps against 510 for the
-  data, 552 to 553 ps against 540 for valid and 541 to 542 ps against 540 for ready, and at every
-  ``scan_out`` (up to 808 ps). The top times ``scan_out`` against its own 590 ps at the south edge,
-  although it has no use in function mode. Bank 0's read data, over its share on 22 December, is
-  now inside it.
-- For hold, the top's margin is below zero at the read data of banks 1 to 3 (down to -49.9 ps), at
-  the ingress's hit data (-14.3 ps) and valid (-1.8 ps), at the ``drain_done`` and counters of banks 1 and 2,
-  and at the ingress's bank channels 0 and 3. The partitions' own margins cover each of them, and no
-  group's flat hold slack is below 7 ps.
+  control inputs (569 ps of 606), its bank channel 0 (409 ps of 606) and the banks' read data (up to
+  416 ps of 606).
+- The top is over its budget at the ingress's hit ports, with 546 to 547 ps against 510 for the
+  data, 548 to 549 ps against 540 for valid and 553 to 555 ps against 540 for ready, at bank 0's read
+  data (579 ps against 570) and at every ``scan_out`` (up to 812 ps). The top times ``scan_out``
+  against its own 590 ps at the south edge, although it has no use in function mode.
+- For hold, the top's margin is below zero at the read data of banks 1 to 3 (down to -35.6 ps), at
+  the ingress's hit data (down to -16.4 ps) and valid (down to -2.2 ps), at every bank's
+  ``drain_done`` and counters (down to -23.2 ps), and at the ingress's bank channels 0 and 1 and its
+  counters. The partitions' own margins cover each of them, and no group's flat hold slack is below
+  7 ps.
 
 No flat slack is negative, so these overruns cost nothing in the flat design. They do mean that a
 partition signed off alone against its SDC does not prove the hop, and flat timing stays the

@@ -289,5 +289,45 @@ lines and what went unchecked.
      - clean
      - die 75,574 um2
      - Area recovery: scan order by leaf, smaller partitions and the compact top
+   * - bank rebuilt from a clone of 523e300
+     - ``zrop_bank``
+     - final stage, then the final stage of 76efebc
+     - +203.7 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - --
+     - 42 slew misses, then 0
+     - Release 1.1 closure: slew on the routed bank and the top's clock trim
+   * - whole ``make signoff``, clean clone of 76efebc brought to 272c4c0, then ``--release``
+     - ``zrop_bank``
+     - SIGNOFF PASS, release PASS
+     - +202.2
+     - 0
+     - +6.4
+     - 0
+     - clean
+     - core 7,958 um2, 53.7%
+     - Release 1.1 closure: slew on the routed bank and the top's clock trim
+   * - the same
+     - ``zrop_ingress``
+     - SIGNOFF PASS, release PASS
+     - +48.8
+     - 0
+     - +10.2
+     - 0
+     - clean
+     - core 9,043 um2, 51.8%
+     - Release 1.1 closure: slew on the routed bank and the top's clock trim
+   * - the same
+     - ``zrop``
+     - SIGNOFF PASS, release PASS
+     - +48.8 (+45.7 flat)
+     - 0
+     - +10.0 (+7.0 flat)
+     - 0
+     - clean
+     - die 75,574 um2
+     - Release 1.1 closure: slew on the routed bank and the top's clock trim
 
 The sign-off figures of the whole runs are kept in ``signoff.csv``, which the command writes with ``--record``.

@@ -1,31 +1,31 @@
 name,figure,value
 zrop-final,bench_hits_per_kcycle,4000
-zrop-final,cell_area_um2,3598.45
+zrop-final,cell_area_um2,3577.45
 zrop-final,core_area_um2,75122.2
 zrop-final,die_area_um2,75573.8
 zrop-final,excepted_endpoints,200
 zrop-final,exceptions,16
-zrop-final,hold_slack_ns,0.009862
+zrop-final,hold_slack_ns,0.010036
 zrop-final,max_delays_ns,1.176
 zrop-final,period_ns,1.176
-zrop-final,power_mw,271.992
-zrop-final,setup_slack_ns,0.044432
+zrop-final,power_mw,271.88
+zrop-final,setup_slack_ns,0.048841
 zrop-final,synth_cells,19952
 zrop-final,timed_endpoints,23815
-zrop-final,wire_length_um,162028
+zrop-final,wire_length_um,161975
 zrop_bank-final,bench_hits_per_kcycle,4000
-zrop_bank-final,cell_area_um2,2028.43
+zrop_bank-final,cell_area_um2,2028.75
 zrop_bank-final,core_area_um2,7957.88
 zrop_bank-final,die_area_um2,7989.84
 zrop_bank-final,excepted_endpoints,0
 zrop_bank-final,exceptions,5
 zrop_bank-final,hold_slack_ns,0.006413
 zrop_bank-final,period_ns,1.176
-zrop_bank-final,power_mw,64.4829
+zrop_bank-final,power_mw,64.4831
 zrop_bank-final,setup_slack_ns,0.202166
 zrop_bank-final,synth_cells,13475
 zrop_bank-final,timed_endpoints,10202
-zrop_bank-final,wire_length_um,105563
+zrop_bank-final,wire_length_um,105567
 zrop_ingress-final,bench_hits_per_kcycle,4000
 zrop_ingress-final,cell_area_um2,4688.48
 zrop_ingress-final,core_area_um2,9043.33

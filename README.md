@@ -25,50 +25,50 @@ in `runs/`.
 
 ## Status
 
-Release 1.0 is signed off at commit d93cc5b (tag `v1.0`), and stays buildable from that commit. Its hand-off
-views, port budgets and integration notes are the current ones.
+Release 1.0 is signed off at commit d93cc5b (tag `v1.0`), and stays buildable from that commit.
 
-Release 1.1, the area recovery, is not signed off. It orders every level's scan chains by clock leaf, repairs
-the partitions' hold to a 15 ps margin, shrinks both partitions, and arranges the top with banks 0 and 1 in the
-north row. One `make signoff` from a clean clone of commit 58f640f, with an empty `build/` and the pinned thread
-counts, rebuilt every level to GDS (run record *Area recovery: scan order by leaf, smaller partitions and the
-compact top*).
+Release 1.1, the area recovery, is the whole `make signoff` of commit 272c4c0 (run record *Release 1.1 closure:
+slew on the routed bank and the top's clock trim*). It orders every level's scan chains by clock leaf, repairs the
+partitions' hold to a 15 ps margin, shrinks both partitions, arranges the top with banks 0 and 1 in the north row,
+repairs each routed partition on its extracted parasitics, and aims the top's flops at the partitions' routed mean
+latency. The clone was made at commit 76efebc with an empty `build/`, and was brought to 272c4c0 before the first
+sign-off run. The two commits build the same flow, since 272c4c0 changes only `signoff/pending`, the insertion
+report and documents. The `make signoff` process was stopped once by hand during the ingress's detailed route,
+which went on to completion, and `make signoff-build` then continued from there with no stage run again. The
+sign-off runs and own scripts were started by hand with the commands that `make signoff` runs.
 
-- Sign-off gave SIGNOFF PASS at `zrop_ingress-final`. `zrop_bank-final` failed its electrical check, with 39 pins
-  over the slew limit (worst 0.362 ns against 0.32 ns) on one net of 100 loads. `make signoff` therefore skipped
-  the top, whose run was started by hand on the same build. It passed every check but `levels`, which reads the
-  bank's failed run.
-- The own scripts passed, except the insertion report: flat skew is 102.9 ps at SS with OCV against 100 ps. The
-  scan shift through all sixteen chains, the reset and latency simulations, flat timing, the own targets and the
-  floorplan check at every level passed.
-- Both release 1.1 targets are met: hold buffers are 1.56% of the flat cell area against 2%, and the die is
+- Sign-off gave SIGNOFF PASS at `zrop_bank-final`, `zrop_ingress-final` and `zrop-final`.
+- Every own script passed: the scan shift through all sixteen chains, the latency and four-state reset
+  simulations, the floorplan check at every level, flat timing, the insertion report (skew 90.2 ps at SS with
+  OCV, partition latency 197.9 to 208.1 ps) and the own targets.
+- Both release 1.1 targets are met: hold buffers are 1.51% of the flat cell area against 2%, and the die is
   75,573.8 um2 against 78,000 um2.
+- `signoff run --release` passed at every level on the same build, into `build/signoff/LEVEL-release`. `make handoff` and `make port-budgets` were run on it too.
 
-The three misses stand in `signoff/pending` with their figures. The ingress's clock latency is also 0.3 ps over its 210 ps bound, which no own script judges yet. `signoff run --release` and `make handoff` were
-not run for release 1.1.
+`signoff/pending` holds no open item.
 
 The RTL is frozen at commit 903be17. A later RTL change needs a reason from a report, a review or a failing test.
 
 ### Release 1.0 against release 1.1
 
-Release 1.0 is the whole `make signoff` of commit d93cc5b, release 1.1 that of commit 58f640f (top sign-off and own
-timing scripts run by hand on its build). Slack is at SS for setup and at FF for hold, with OCV.
+Release 1.0 is the whole `make signoff` of commit d93cc5b, release 1.1 that of commit 272c4c0 (flow of 76efebc).
+Slack is at SS for setup and at FF for hold, with OCV.
 
-| Figure | Release 1.0 (d93cc5b) | Release 1.1 (58f640f) |
+| Figure | Release 1.0 (d93cc5b) | Release 1.1 (272c4c0) |
 |---|---|---|
-| Hold buffers, bank / ingress / top | 2,095 / 3,157 / 4,345 | 466 / 891 / 754 |
-| Hold buffers flat, share of cell area | 15,882, 6.67% | 3,509, 1.56% |
-| Cells, routed, flat | 125,161 | 112,478 |
+| Hold buffers, bank / ingress / top | 2,095 / 3,157 / 4,345 | 466 / 891 / 640 |
+| Hold buffers flat, share of cell area | 15,882, 6.67% | 3,395, 1.51% |
+| Cells, routed, flat | 125,161 | 112,188 |
 | Bank outline | 61.344 x 135.000 um | 59.184 x 135.000 um |
 | Ingress outline | 67.824 x 142.290 um | 68.256 x 134.730 um |
 | Die, bounding box | 272.160 x 311.904 um, 84,887.8 um2 | 243.648 x 310.176 um, 75,573.8 um2 |
 | Utilization, bank / ingress | 53.7% / 51.4% | 53.7% / 51.8% |
-| Power, whole block at SS | 272.3 mW | 272.0 mW |
-| Setup, bank / ingress / top / flat | +214.8 / +168.6 / +48.8 / +56.5 ps | +202.2 / +48.8 / +44.4 / +33.9 ps |
-| Hold, bank / ingress / top / flat | +12.5 / +4.4 / +7.0 / +6.5 ps | +6.4 / +10.2 / +9.9 / +7.2 ps |
-| Flat skew with OCV | 89.8 ps | 102.9 ps (limit 100) |
-| Flat insertion | 421.5 ps | 435.1 ps |
-| Wire, bank / ingress / top | 106,795 / 298,565 / 185,849 um | 105,563 / 334,999 / 162,028 um |
+| Power, whole block at SS | 272.3 mW | 271.9 mW |
+| Setup, bank / ingress / top / flat | +214.8 / +168.6 / +48.8 / +56.5 ps | +202.2 / +48.8 / +48.8 / +45.7 ps |
+| Hold, bank / ingress / top / flat | +12.5 / +4.4 / +7.0 / +6.5 ps | +6.4 / +10.2 / +10.0 / +7.0 ps |
+| Flat skew with OCV | 89.8 ps | 90.2 ps |
+| Flat insertion | 421.5 ps | 433.4 ps |
+| Wire, bank / ingress / top | 106,795 / 298,565 / 185,849 um | 105,567 / 334,999 / 161,975 um |
 
 ### Repeatability
 
@@ -76,39 +76,41 @@ A rebuild repeats every stage byte for byte except the top's final stage. Its EC
 the detailed route of the repair round came out differently in runs with the same inputs. Builds of release 1.0's
 flow gave sign-off setup of +48.8 to +51.7 ps and 185,841 to 185,849 um of wire at the top. Rounds run at one or
 two threads repeated exactly, but took about three times as long, so the stage keeps 8 threads, and a rebuild of
-release 1.1 can show a top that differs by a few picoseconds and a few micrometres of wire.
+release 1.1 can show a top that differs by a few picoseconds and a few micrometres of wire. In release 1.1's run
+the bank's global-route database equalled, byte for byte, that of a rebuild from another clone, and the ingress
+gave the sign-off figures of the run of commit 58f640f.
 
 ## Targets and results
 
-Figures come from the whole `make signoff` of release 1.1 (commit 58f640f): its sign-off runs `zrop_bank-final`,
+Figures come from the whole `make signoff` of release 1.1 (commit 272c4c0): its sign-off runs `zrop_bank-final`,
 `zrop_ingress-final` and `zrop-final`, and its own scripts, unless another run is named. Partition figures rest on
 the SRAM's typical-only Liberty view, derated at each corner, and the top's on the partitions' abstracts, so both
 are estimates where they involve the SRAMs or the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk_core` | 850 MHz (1.176 ns) | setup +202.2 ps bank, +48.8 ps ingress, +44.4 ps top at SS; flat +33.9 ps | `zrop_bank-final`, `zrop_ingress-final`, `zrop-final`, `make flat-timing` |
-| Hold at FF, both modes | 0 ps | +6.4 ps bank, +10.2 ps ingress, +9.9 ps top; flat +7.2 ps in both modes | the same |
+| Clock, `clk_core` | 850 MHz (1.176 ns) | setup +202.2 ps bank, +48.8 ps ingress, +48.8 ps top at SS; flat +45.7 ps | `zrop_bank-final`, `zrop_ingress-final`, `zrop-final`, `make flat-timing` |
+| Hold at FF, both modes | 0 ps | +6.4 ps bank, +10.2 ps ingress, +10.0 ps top; flat +7.0 ps in both modes | the same |
 | Throughput | 4,000 hits a kilocycle | 4,000 | `make sim`, workload run |
 | Uncontended latency | 13 cycles | 11 on all 16 port and bank pairs | `make latency` |
-| Cells | about 106,000 | 106,873 at synthesis; 112,478 routed, flat: 77,009 logic, 18,050 scan flops, 3,509 hold buffers, 6,554 repeaters, 3,248 clock tree, 2,054 tie cells, 2,047 port buffers and 7 other flops (taps, fill and decap not counted) | *Cell count at synthesis*, `make cell-breakdown` |
+| Cells | about 106,000 | 106,873 at synthesis; 112,188 routed, flat: 77,009 logic, 18,050 scan flops, 3,395 hold buffers, 6,559 repeaters, 3,067 clock tree, 2,054 tie cells, 2,047 port buffers and 7 other flops (taps, fill and decap not counted) | *Cell count at synthesis*, `make cell-breakdown` |
 | Bank utilization | 54% within 2 points | 53.7% | `make own-checks` |
 | Ingress utilization | 52% within 2 points | 51.8% | `make own-checks` |
-| Partition clock latency | 200 ps within 10 ps | 208.7 ps bank, 210.3 ps ingress (0.3 ps over, open; no own script judges it), the mean at the port registers at SS | `zrop_bank-final`, `zrop_ingress-final` |
-| SRAM clock pins ahead of the flops | 15 ps | -2.9 to 14.3 ps at SS, on global-route estimates | the bank's global-route stage |
-| Insertion delay, flat | 595 ps | 435.1 ps at SS with OCV (288.0 ps at FF) | `make insertion-report` |
-| Skew, flat with OCV | 100 ps | 102.9 ps at SS, open (47.6 ps without OCV; 77.5 ps at FF) | `make insertion-report` |
-| Partition pins of the top's trunk | within 15 ps | 1.8 ps after the final stage's fine trim, routed and extracted at SS | the top's final stage |
+| Partition clock latency | 200 ps within 10 ps | 197.9 to 199.0 ps in the banks, 208.1 ps in the ingress, flat at SS without OCV from the trunk's last output | `make insertion-report` |
+| SRAM clock pins ahead of the flops | 15 ps | -4.8 to 7.8 ps at SS on the routed bank, extracted | the bank's abstract stage |
+| Insertion delay, flat | 595 ps | 433.4 ps at SS with OCV (286.9 ps at FF) | `make insertion-report` |
+| Skew, flat with OCV | 100 ps | 90.2 ps at SS (32.7 ps without OCV; 69.6 ps at FF) | `make insertion-report` |
+| Partition pins of the top's trunk | within 15 ps | 1.3 ps after the final stage's fine trim, routed and extracted at SS | the top's final stage |
 | IR drop | 1% a partition, 2% top, 3% together | 0.85% bank, 0.21% ingress, 1.90% top; 2.76% together | the three sign-off runs, `make own-checks` |
-| Hold buffers | 2% of cell area at most (release 1.1) | 1.56% flat | `make own-checks` |
+| Hold buffers | 2% of cell area at most (release 1.1) | 1.51% flat | `make own-checks` |
 | Die area | 78,000 um2 at most (release 1.1) | 75,573.8 um2 | `make own-checks` |
-| SLVT cells | 28% at most | 14.7% flat | `make own-checks` |
+| SLVT cells | 28% at most | 14.6% flat | `make own-checks` |
 | Plain channels | 12 um at most | 11.98 um, the mid street | `make own-checks` |
 | Scan chains | 1,350 flops each at most, one level's within one flop | bank 1,091 and 1,092, ingress 1,302, top core 1,321, ring 128 | `make check-floorplan` |
 | DRC, LVS, routing | clean | clean at every level | the three sign-off runs |
-| Slew | 0.32 ns | bank 0.362 ns on 39 pins, open; ingress and top within | the three sign-off runs |
+| Slew | 0.32 ns | within at every level | the three sign-off runs |
 | Scan shift | every chain | 16 chains, 18,050 flops at the top | `make scan-shift` |
-| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, bank 28 and 19, ingress 29 and 19 | the three sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, bank 28 and 18, ingress 29 and 19 | the three sign-off runs |
 | Coverage | 90% of lines and branches | 100% at every level | the three sign-off runs, CI |
 
 ## Tools
