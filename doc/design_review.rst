@@ -174,7 +174,10 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - medium
      - A last trim round resizes the buffers in front of each partition clock pin on the extracted parasitics,
        to land the pins within about 5 ps. On the trial top the pins went from 14.7 ps apart to 0.8 ps.
-     - ``make insertion-report`` on the whole ``make signoff`` of release 1.1. Run, open: the pins landed 1.8 ps apart, but flat skew is 102.9 ps against 100 ps, with the ingress tree at 210.3 ps setting the late end.
+     - ``make insertion-report`` on the whole ``make signoff`` of release 1.1. Passing in the release run (commit
+       272c4c0): the pins landed 1.3 ps apart and flat skew is 90.2 ps against 100 ps, once the trim aimed the top's
+       flops at the partitions' routed mean latency. The run of commit 58f640f read 102.9 ps, with the pins 1.8 ps
+       apart.
    * - DR-13
      - The hold-buffer inventory of the plan came from earlier builds, and the partitions repaired hold with a
        20 ps margin against the top's 10 ps. With 20 ps, even links within one leaf needed buffers.

@@ -15,8 +15,9 @@ One ``make signoff`` from a clean clone rebuilt every level. The flow ran at com
 brought to commit 272c4c0 before the first sign-off run. The commits between change only the insertion report
 and the sign-off's open items. Sign-off gave SIGNOFF PASS at ``zrop_bank-final``, ``zrop_ingress-final`` and
 ``zrop-final``, and every own script passed (scan shift, latency, four-state reset, floorplan check at every
-level, flat timing, insertion report and own targets). Figures name the run that made them. ``zrop_bank-final``, ``zrop_ingress-final`` and ``zrop-final`` are that
-run's sign-off runs, and the ``make`` targets are the project's own checks on the same databases.
+level, flat timing, insertion report and own targets). Figures name the run that made them.
+``zrop_bank-final``, ``zrop_ingress-final`` and ``zrop-final`` are that run's sign-off runs, and the ``make``
+targets are the project's own checks on the same databases.
 
 Outline
 -------
@@ -148,13 +149,11 @@ partition, since the drops of the levels add.
      - 2.66% VDD, 2.76% VSS
      - ``make own-checks``
 
-The block draws 271.9 mW at SS in the sign-off workload,
-266.1 mW
-of it in the partitions and 64.5 mW in each bank
-(``zrop-final``, ``zrop_bank-final``, ``zrop_ingress-final``). Every IR run counts 7.7 mW for each of the 32 SRAMs: the 4.7 mW of the
-SRAM's own model and the specification's 3 mW, which the locked limits add on top. The specification assumed
-3 mW in all, so the drops above are pessimistic for the SRAMs, and the 4.7 mW itself comes from the SRAM's
-typical-only view.
+The block draws 271.9 mW at SS in the sign-off workload, 266.1 mW of it in the partitions and 64.5 mW in each bank
+(``zrop-final``, ``zrop_bank-final``, ``zrop_ingress-final``). Every IR run counts 7.7 mW for each of the 32
+SRAMs: the 4.7 mW of the SRAM's own model and the specification's 3 mW, which the locked limits add on top. The
+specification assumed 3 mW in all, so the drops above are pessimistic for the SRAMs, and the 4.7 mW itself comes
+from the SRAM's typical-only view.
 
 Clocks
 ------
@@ -211,12 +210,11 @@ the difference out of its own side of each budget.
      - 41.9 ps
      - ``zrop-final``
 
-The top's trunk reaches the five partition clock pins within
-1.3 ps
-at SS, routed and extracted, after the final stage's clock trim, and each partition builds its own tree to 200 ps. The trim sets the top's flops at the pin latency plus the partitions'
-mean latency as routed, which is 199.2 ps in the bank and 209.5 ps in the ingress (slow corner, extracted, without
-derates, from each partition's abstract stage). The two clocks meet only at the ring crossing, whose paths are
-bounded to one core period without clock latency and have no hold check.
+The top's trunk reaches the five partition clock pins within 1.3 ps at SS, routed and extracted, after the final
+stage's clock trim, and each partition builds its own tree to 200 ps. The trim sets the top's flops at the pin
+latency plus the partitions' mean latency as routed, which is 199.2 ps in the bank and 209.5 ps in the ingress
+(slow corner, extracted, without derates, from each partition's abstract stage). The two clocks meet only at the
+ring crossing, whose paths are bounded to one core period without clock latency and have no hold check.
 
 Resets
 ------

@@ -213,6 +213,16 @@ def edge_times(arrivals, pin, falling):
     return (early_fall, late_fall) if falling else (early_rise, late_rise)
 
 
+def falling_edges(path):
+    """For each node of a clock path, in order, whether its falling edge becomes the sink's rising edge."""
+    flags = []
+    inverted = False
+    for _, inverts, _, _ in reversed(path):
+        flags.append(inverted)
+        inverted ^= inverts
+    return flags[::-1]
+
+
 # PARTITION LATENCY
 def partition_latency(core, arrivals, instances):
     """{instance: (mean, registers, entry)}: the mean arrival at an instance's register clock pins less the
@@ -225,13 +235,7 @@ def partition_latency(core, arrivals, instances):
         for pin, (owner, kind, _, path) in core.items():
             if owner != instance or kind != "register":
                 continue
-            flags = []
-            inverted = False
-            for node, inverts, _, _ in reversed(path):
-                flags.append(inverted)
-                inverted ^= inverts
-            flags.reverse()
-            outside = [(node, flag) for (node, _, _, scope), flag in zip(path, flags) if scope == ""]
+            outside = [(node, flag) for (node, _, _, scope), flag in zip(path, falling_edges(path)) if scope == ""]
             if not outside:
                 raise Failed(f"the clock path of {pin} has no top-level pin ahead of {instance}")
             node, flag = outside[-1]
@@ -258,10 +262,8 @@ def worst_skew(sinks, arrivals):
             parent = node
         children.setdefault(parent, set()).add(pin)
         # The edge at each node that becomes the sink's rising edge.
-        inverted = False
-        for node, inverts, _, _ in reversed(path):
-            falling.setdefault(node, inverted)
-            inverted ^= inverts
+        for (node, _, _, _), flag in zip(path, falling_edges(path)):
+            falling.setdefault(node, flag)
 
     best = [-math.inf, None, None, None]
 
