@@ -186,3 +186,48 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
        losses after repair that release 1.0 showed: 15 ps in the partitions, 10 ps in the top.
      - ``make own-checks``, hold-buffer share by level and flat, on the whole ``make signoff`` of release 1.1.
        Passing: 1.56% flat (bank 1.67%, ingress 1.39%, top 1.53%) against 2%.
+   * - DR-14
+     - The ECO's bench fails on its own cases. The expected values come from the reference model through the
+       cases: ``ring.hex`` and ``mixed.hex`` expect ``ID`` 0x5A520001, and the ring run reads and writes 0x1E
+       expecting the error flag. The bench reads ``tests/cases`` unless ``+cases=`` is given, and already has
+       twelve runs, the limit.
+     - high
+     - The model and the testbench go into the ``eco/`` patch series with the RTL, the copy's model writes the
+       copy's cases, and the copy's design file gives every run ``+cases=`` at them. The counter is checked inside
+       existing runs, the bench counting stall edges itself.
+     - The ECO configuration's bench, gatesim, mutants and coverage checks, in CI and in the whole run. Release
+       1.1's bench still passes on the frozen sources. Status: written.
+   * - DR-15
+     - The new clock gate would drive 32 flops alone. An ``ICGx1`` with about 29 fF of clock pins and wire rises
+       in about 200 ps against about 70 ps for a gate and a leaf buffer, which puts the new flops near 530 ps and
+       the flat skew with OCV near 190 ps.
+     - high
+     - The new branch copies counter 12's: the same gate on the same tree net, two leaf buffers of the tree's cell
+       with 16 flops each, flops within 50 um. Its latency is logged against the trim's aim before repair.
+     - ``make insertion-report`` on the ECO's top, and the ECO stage's log of the branch latency. Status: written.
+   * - DR-16
+     - The routing retry breaks the frozen placement. The release's ECO routing moves the cell that owns a pin
+       without an access point, and its last resort routes every signal net again. Stitching 33 flops rewires
+       released flops' SI pins, the recorded trigger. A released cell resized by hold repair is left unlocked.
+     - medium
+     - Every released cell stays locked and do-not-touch through the stage. A retry moves only new cells, routes a
+       released cell's nets again once, and otherwise stops the stage with an error.
+     - The ECO configuration's ``frozen`` check and its goals on cells moved, resized and removed and nets routed
+       again. Status: written.
+   * - DR-17
+     - The stall event loads the top's worst setup net. The worst setup path starts at ``readout_ready`` (+48.8 ps
+       into a readout slice's clock gate). An AND and an event register near the register block add about 100 um
+       of wire, about 17 fF, and 27 to 54 ps at the port's input buffer.
+     - medium
+     - The event's gates and register stand beside the input buffer and only the registered event travels. Setup
+       and hold are checked over the whole top after the ECO and repaired with new cells.
+     - The ECO configuration's ``slack`` check, and ``make flat-timing`` and ``make worst-paths`` on the ECO's
+       top. Status: written.
+   * - DR-18
+     - The ECO's targets rest on a misstated inventory (about 150 cells, called 200 and 2% of the top, where the top
+       synthesizes to 19,957 cells and the leaf buffers were missing).
+     - low
+     - The specification counts the inventory from the stage's own cone and logic steps (238 cells before repair)
+       and derives the targets from it before the first routing run. They stay in the ECO's own configuration and
+       are not locked, since the locked top limits carry every target of the block.
+     - The ECO configuration's goals, and the specification's derivation. Status: written.

@@ -315,8 +315,8 @@ frees is the one that carries an error answer sent at once.
    * - 0x00
      - ``ID``
      - read
-     - 0x5A520001
-     - block identifier
+     - 0x5A520002
+     - block identifier: 0x5A520001 in release 1.1, 0x5A520002 from release 1.2
    * - 0x01
      - ``STATUS``
      - read
@@ -371,13 +371,20 @@ frees is the one that carries an error answer sent at once.
      - read, write clears
      - 0
      - tiles whose readout has finished
+   * - 0x1E
+     - ``READOUT_STALLS``
+     - read, write clears
+     - 0
+     - ``clk_core`` cycles at whose rising edge ``readout_valid`` is high and ``readout_ready`` is low. From
+       release 1.2. Release 1.1 answers 0x1E as unmapped, with the error flag.
 
 Unused bits read 0, and a write to ``TILE_TAG`` keeps only its two low bits. ``STATUS[11:8]`` sets a bank's bit when
 that bank has written every hit of the tile and clears all four at the clear step. A request is answered within 24
 ``clk_ring`` cycles once an output slot is free.
 
 Counters are 32 bits wide and wrap. A write to a counter clears it, whatever the data. An event in the cycle of the clear
-may or may not be counted. Any other address is unmapped.
+may or may not be counted. Counters reset with the core, and a ring reset alone leaves them as they are. Any other
+address is unmapped. Software tells the releases apart by ``ID``.
 
 Throughput
 ----------

@@ -1155,6 +1155,124 @@ strap a rail on M9 dropped 8.5% from the bumps, and the kit allows no M9 strap w
 
 SLVT cells are limited to 28% of the cells, and hold buffers to 10% of the cell area.
 
+Release 1.2: readout stall counter
+----------------------------------
+
+Release 1.2 adds the counter ``READOUT_STALLS`` at 0x1E and changes ``ID`` to 0x5A520002, as the interface note
+specifies. Nothing else at the ports changes. The change is made as a functional ECO on release 1.1's routed top,
+the way a late change reaches a block whose partitions and top are already routed. The partitions are not
+touched: their databases, GDS, abstracts and timing views are release 1.1's.
+
+Sources
+~~~~~~~
+
+The RTL, testbench, reference model and cases of release 1.1 stay as they are, so make still builds release 1.1
+from the same checkout. The change is a patch series in ``eco/``: the RTL (``zrop_pkg``, ``zrop_regs`` and the
+event's wiring in ``zrop``), the reference model and the testbench. Make applies it to a copy of the sources under
+``build/eco/src``, where the copy's model writes the copy's cases and the copy's design file points every bench run
+at them (``+cases=``). The bench already has its twelve runs, so the counter is checked inside existing runs: the
+readout backpressure run counts the stall edges at the ports itself and compares the register with that count once
+the readout has finished, both reset runs check a core reset to 0 and a ring reset that keeps the count, and the ring
+run reads ``ID`` and 0x1E without the error flag. The copy's top is synthesized as release 1.1's was, with the
+partitions as black boxes, and its netlist is the reference for equivalence.
+
+In the RTL the counter is a fourteenth counter of ``zrop_regs``, with its own clock gate and an event register
+(``readout_stall_q``) that registers ``readout_valid & ~readout_ready``. It is read, cleared by a write, reset with
+the core and wraps like the other counters.
+
+Method
+~~~~~~
+
+No tool computes a functional patch, so the ECO is a scripted stage of plain tool commands on release 1.1's routed
+top database (``build/zrop/final.odb``). Every released cell stays locked, with its size, through the whole stage.
+
+- Cones. The registers and the clock gate of the copy's synthesis that release 1.1 lacks are new, and so is every
+  gate of their input cones, up to a released register or partition, a port or a tie cell. Registers are matched by
+  name only, since gate names belong to one synthesis. The new registers keep their synthesized names, so that
+  equivalence pairs them, and the flops become their scan twins as in the release.
+- Read path. The crossing's response words (``u_cdc.response_data``, ``u_cdc.response_error``) are found by name.
+  The release's read mux is left in place and a patch sits in front of each flop's D pin. In the state that loads
+  the words, the release gives zero data and the error flag at 0x1E, so each data bit ORs in the new count there and
+  the error flag is masked. The ID's two low bits are forced from 01 to 10 at address 0. The loading state is one
+  flop of the crossing's one-hot state register. The stage finds it by its function: with that flop set and the
+  ID's address held, the release netlist loads the release ID into all 32 data flops, whatever its other inputs
+  (``scripts/eco_access_state.py``, 64 random trials a state flop).
+- Event. ``readout_ready`` starts the top's worst setup path (+48.8 ps, into a readout slice's clock gate, in
+  release 1.1). The event's gates and its register start beside ``readout_ready``'s input buffer, so that only the
+  registered event travels to the counter and the buffer sees two gate inputs more (DR-17).
+- Clock. The new clock gate hangs on the tree net that drives counter 12's gate, the last of the existing counters,
+  and copies that counter's branch: the same gate cell (``ICGx1_ASAP7_75t_R``), leaf buffers of the tree's cell
+  (``BUFx12_ASAP7_75t_SL``) with 16 flops each, and flops within 50 um of their leaf. A gate that drove its 32 flops
+  alone would put them about 110 ps late and the flat skew near 190 ps (DR-15). The event register takes the
+  nearest leaf net of the core clock with fewer than 30 sinks. The stage's log gives the branch's mean latency
+  against the trim's aim (the latest partition clock pin plus 1.05 times the partitions' routed latency) before
+  any repair.
+- Scan. The 33 new flops join the top's four core chains, 8 or 9 a chain: the counter's flops in four groups of
+  eight by place, each after the released flop of its chain nearest to it, and the event flop after the nearest
+  flop of the nearest chain. The first new flop takes the SI net of the flop that followed, which takes the last new
+  flop's QN. The chains go from 1,321 flops each to 1,330, 1,329, 1,329 and 1,329, within the bound of 1,350 and
+  balanced within one flop. The stage writes the new order (``build/eco/scan_chains.tsv``), which the scan shift
+  simulation follows.
+- Placement. Fill is taken out, the new cells start at what they connect to and the legalizer takes them to the
+  nearest free sites, with every released cell locked. Afterwards every filler and decap cell of the release that no
+  new cell covers is put back under its own name, and the gaps beside the new cells take new fill.
+- Routing. Only the nets that a new cell touches lose their wires and are routed again. A pin without an access
+  point moves its cell to a free site beside it if the cell is new. On a released cell its nets are routed again
+  once. Nothing else is routed again and no released cell moves, so a stop that this cannot clear ends the stage
+  with an error (DR-16).
+- Repair. Setup, hold, slew and capacitance are checked over the whole top on extracted parasitics, and repaired
+  with new cells only: released cells are marked do-not-touch, so they are neither resized nor removed. The repaired
+  cells are legalized and routed as above, and the top is extracted again.
+
+The stage saves a database after each step (``eco_1_logic``, ``eco_2_routed``, ``eco_3_repaired``, then ``eco``
+with its DEF, netlist, SPEF and GDS), and make restarts it from the step whose inputs changed.
+
+Inventory and targets
+~~~~~~~~~~~~~~~~~~~~~
+
+The inventory below was counted by the stage's cone and logic steps before its first routing run, and the targets
+were set from it then. They stand as goals in the ECO's sign-off configuration (``signoff/zrop_eco.toml``) and are
+not raised after a run. A miss is listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - counter flops and event register
+     - 33
+   * - clock gate
+     - 1
+   * - gates of the copy's synthesis in the new registers' cones (incrementer, clear and enable, decode, event)
+     - 127
+   * - read patch: decode of 0x1E and of the ID (9), a NOR and an OR a data bit (65), error mask (1)
+     - 75
+   * - leaf buffers
+     - 2
+   * - total before repair
+     - 238
+
+The synthesized cones are larger than the plan's estimate of about 110 cells for the incrementer and decode,
+because the timing-driven mapping builds the 32-bit increment as a fast adder, and the read patch needs two cells a
+bit where the plan counted one, because the flops have an inverted output only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Derivation
+   * - cells added
+     - 300
+     - 238, and up to 62 for repair: a hold buffer for each of the 33 new scan links and up to 29 for the new
+       functional paths and slew
+   * - cells moved, resized, removed
+     - 0
+     - every released cell locked and do-not-touch; fill aside
+   * - nets routed again
+     - 450
+     - 294 nets touched by the new cells, and up to two for each repair cell
+
 Verification
 ------------
 

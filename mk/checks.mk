@@ -14,7 +14,10 @@ checks_early_zrop := build/zrop/1_synth.v
 .PHONY: ci ci-steps signoff-only early check-floorplan check-floorplan-bad
 
 # SIGNOFF ON THE SOURCES
-signoff-only: $(addprefix signoff-only-,$(checks_levels))
+signoff-only: $(addprefix signoff-only-,$(checks_levels)) signoff-only-zrop_eco
+
+# Release 1.2's top is judged on the patched copy of the sources.
+signoff-only-zrop_eco: build/eco/src/design.json
 
 signoff-only-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(checks_threads) --out $(checks_out)/only/$*
