@@ -70,12 +70,16 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--folder", type=Path, help="default build/handoff/LEVEL")
     parser.add_argument("--partitions", nargs="*", default=[], help="the partitions that the level holds")
+    parser.add_argument("--source", type=Path, help="the layout's files without their suffix, default build/LEVEL/final")
     args = parser.parse_args()
     level = args.level
     folder = args.folder or Path("build/handoff") / level
     build = Path("build") / level
-    database = build / "final.odb"
-    parasitics = build / "final.spef"
+    source = args.source or build / "final"
+    database = source.with_suffix(".odb")
+    parasitics = source.with_suffix(".spef")
+    netlist = source.with_suffix(".v")
+    stream_file = source.with_suffix(".gds")
     constraints = [Path(f"constraints/{level}.{mode}.sdc") for mode in MODES]
 
     names = [f"{level}.gds", f"{level}.lef", *(f"{level}_{corner}.lib" for corner in CORNERS),
@@ -93,16 +97,16 @@ def main():
     # WHERE EACH FILE COMES FROM
     # A partition's abstract is the flow's own. The top writes its own here, and its stream
     # already takes in the partitions' layouts.
-    sources = [database, parasitics, build / "final.v", build / "final.gds"]
+    sources = [database, parasitics, netlist, stream_file]
     if args.partitions:
-        stream = f"copy of {build / 'final.gds'}, which holds the partitions' own layouts, merged by the stream stage"
+        stream = f"copy of {stream_file}, which holds the partitions' own layouts, merged by the stream stage"
         lef = f"write_abstract_lef from {database}"
         views = f"written from {database} and {parasitics}, no driver on the clock ports, derates left to the chip"
         for partition in args.partitions:
             sources += [Path(f"build/{partition}/{partition}.lef"),
                         *(Path(f"build/{partition}/{partition}_{corner}.lib") for corner in CORNERS)]
     else:
-        stream = f"copy of {build / 'final.gds'}"
+        stream = f"copy of {stream_file}"
         lef = f"copy of {build / level}.lef, written from {database} by the flow's abstract stage"
         views = f"copy of {build / level}_CORNER.lib, written from {database} and {parasitics} by the flow's abstract stage"
         sources += [build / f"{level}.lef", *(build / f"{level}_{corner}.lib" for corner in CORNERS)]
@@ -110,7 +114,7 @@ def main():
     origins = [stream, f"{lef}, supply pins on {supply}"]
     origins += [f"{name} ({corner}), " + views.replace("CORNER", corner) for corner, name in CORNERS.items()]
     origins += [
-        f"copy of {build / 'final.v'}, logical, without taps, fill, decap or supply pins",
+        f"copy of {netlist}, logical, without taps, fill, decap or supply pins",
         f"write_verilog -include_pwr_gnd from {database}, with taps, fill, decap and supply pins",
         f"copy of {parasitics}, for every corner",
     ]

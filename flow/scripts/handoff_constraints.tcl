@@ -5,9 +5,10 @@ source flow/scripts/open.tcl
 # and the port delays take the register nearest the mean arrival at every corner.
 set ::clock_tree_built 1
 set mode $::env(HANDOFF_MODE)
-read_db $build/final.odb
+set source [env_list HANDOFF_SOURCE $build/final]
+read_db $source.odb
 foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $source.spef
 }
 read_sdc constraints/$design.$mode.sdc
 write_sdc $::env(HANDOFF_DIR)/$design.$mode.sdc

@@ -5,8 +5,9 @@ source flow/scripts/clock_arrivals.tcl
 # clock ports, and no derates, which are for the level above to apply.
 set ::timing_views 1
 set ::clock_tree_built 1
-read_design $build/final.odb
-read_spef $build/final.spef
+set source [env_list HANDOFF_SOURCE $build/final]
+read_design $source.odb
+read_spef $source.spef
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 

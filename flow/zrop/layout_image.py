@@ -2,12 +2,14 @@
 #   klayout -zz -r flow/zrop/layout_image.py -rd defs="TOP.def PARTITION.def ..." -rd lefs="A.lef ..." -rd image=PNG
 #   klayout -zz -r flow/zrop/layout_image.py -rd defs=PARTITION.def -rd lefs="A.lef ..." -rd image=PNG
 #   klayout -zz -r flow/zrop/layout_image.py -rd guides=FILE -rd image=PNG
+# With -rd start=DEF, the top's cells that the start DEF lacks are marked, fill aside.
 import re
 
 import pya
 
 image_file = image
 guide_file = globals().get("guides", "")
+start_file = globals().get("start", "")
 view = pya.LayoutView()
 
 
@@ -149,11 +151,21 @@ if len(designs) > 1:
         "sram": add_layer(layout, 5, 0x8E3FA8, 0, "SRAMs"),
         "hub": add_layer(layout, 6, 0x2F9A48, 0, "hub and top cells"),
         "station": add_layer(layout, 7, 0xE06A10, 0, "S2 stations"),
+        "new": add_layer(layout, 13, 0xE0101A, 0, "new cells"),
         "frame": add_layer(layout, 8, 0x202020, 1, "outlines"),
         "plate": add_layer(layout, 10, 0xFFFFFF, 0, "label plates"),
         "label": add_layer(layout, 9, 0x000000, 1, "names"),
     }
     shapes = {name: top.shapes(layer) for name, layer in layers.items()}
+
+    # The start's components, read by name alone.
+    released = set()
+    if start_file:
+        with open(start_file) as start:
+            content = start.read()
+        section = content[content.index("\nCOMPONENTS"):content.index("\nEND COMPONENTS")]
+        released = set(re.findall(r"^\s*-\s+(\S+)\s", section, re.M))
+    new_cells = []
     text_size = 3.6
     letter_width = 0.62 * text_size
 
@@ -187,6 +199,8 @@ if len(designs) > 1:
                 else:
                     shapes["cell"].insert(inner_box)
             outline(box)
+        elif start_file and name not in released and not re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            new_cells.append(box)
         elif ".u_s2/" in name:
             shapes["station"].insert(box)
             channel = re.search(r"g_channel\\?\[(\d+)\\?\]", name)[1]
@@ -195,6 +209,10 @@ if len(designs) > 1:
             shapes["hub"].insert(box)
             if ".u_s1/" in name:
                 hub.append(box.center())
+
+    # New cells are drawn last and a little enlarged, so that they show at the picture's scale.
+    for box in new_cells:
+        shapes["new"].insert(box.enlarged(0.6, 0.6))
 
     # NAMES
     for name, box in partitions.items():
@@ -213,12 +231,14 @@ if len(designs) > 1:
     quarter = top_design["blockages"][0]
     legend = [("partition", "partition area"), ("cell", "partition cells"), ("sram", "SRAM, LEF outline"),
               ("station", "S2 stations"), ("hub", "hub and other top cells"), ("street key", "top area and streets")]
+    if start_file:
+        legend.append(("new", "new cells, %d" % len(new_cells)))
     left = quarter.left + 12
     row_top = quarter.top - 14
     plate = pya.DBox(left - 6, row_top - 10 * len(legend) - 14, left + 86, row_top + 10)
     shapes["legend"].insert(plate)
     outline(plate)
-    write(top_name + "-final, placed cells", pya.DPoint(left, row_top), pya.HAlign.HAlignLeft)
+    write(globals().get("title", top_name + "-final") + ", placed cells", pya.DPoint(left, row_top), pya.HAlign.HAlignLeft)
     for index, (layer, text) in enumerate(legend):
         y = row_top - 10 * (index + 1) - 2
         swatch = pya.DBox(left, y - 3, left + 8, y + 3)
