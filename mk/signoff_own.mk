@@ -1,6 +1,9 @@
 # SETTINGS
 own_checks_levels := zrop_bank zrop_ingress zrop
-own_checks_out := build/own-checks
+# zrop_eco stands for release 1.2's top on release 1.1's partitions, with results of its own.
+own_checks_top ?= zrop
+own_checks_eco_out := build/own-checks-eco
+own_checks_out := $(if $(filter zrop_eco,$(own_checks_top)),$(own_checks_eco_out),build/own-checks)
 own_checks_threads := 4
 own_checks_cases := tests/cases/own
 # Empty takes each level's routed database where it has one, else its placed one.
@@ -9,10 +12,10 @@ own_checks_stage_flag = $(if $(own_checks_stage),--stage $(own_checks_stage))
 # Four threads, pinned to their own cores.
 own_checks_cpus ?= 8-11
 own_checks_run = taskset -c $(own_checks_cpus)
-own_checks_top ?= zrop
 
 .PHONY: own-signoff own-signoff-sim own-signoff-timing own-checks-all-bad scan-shift scan-shift-bad flat-timing flat-timing-bad insertion-report \
-	insertion-report-bad own-checks own-checks-bad
+	insertion-report-bad own-checks own-checks-bad own-signoff-eco own-signoff-eco-sim own-signoff-eco-timing \
+	own-checks-eco-all-bad check-floorplan-zrop_eco check-floorplan-zrop_eco-bad
 
 # SCAN SHIFT
 scan-shift: $(addprefix scan-shift-,$(own_checks_levels))
@@ -30,8 +33,13 @@ scan-shift-bad-%:
 		--out $(own_checks_out)/scan-bad/$* > $(own_checks_out)/scan-bad/$*.log 2>&1 || \
 		{ cat $(own_checks_out)/scan-bad/$*.log; echo "scan_shift.py passed a broken chain"; exit 1; }
 	@grep '^PASS \|^FAIL \|^SCAN-SHIFT\|^broken' $(own_checks_out)/scan-bad/$*.log
-	@grep -q '^FAIL  scan_in\[0\] .* comes out after' $(own_checks_out)/scan-bad/$*.log || \
-		{ echo "scan_shift.py did not fail the broken chain for its length"; exit 1; }
+	@log=$(own_checks_out)/scan-bad/$*.log; \
+		chain=$$(grep -v '^#' $(own_checks_cases)/scan_swap.txt | awk 'NF { print $$1 }'); \
+		bit=$$(sed -n "s/^chain    scan_in\[\([0-9]*\)\]: $* chain $$chain, .*/\1/p" $$log); \
+		test -n "$$bit" || { echo "scan_shift.py named no scan port for chain $$chain of $*"; exit 1; }; \
+		grep -q "^FAIL  scan_in\[$$bit\] .* comes out after" $$log || \
+			{ echo "scan_shift.py did not fail the broken chain for its length"; exit 1; }; \
+		test $$(grep -c '^FAIL ' $$log) -eq 1 || { echo "scan_shift.py failed more than the broken chain"; exit 1; }
 	@echo "scan_shift.py failed the broken chain, as it must"
 
 # FLAT TIMING
@@ -73,7 +81,7 @@ insertion-report-bad:
 
 # OWN TARGETS
 own-checks:
-	$(own_checks_run) python3 scripts/own_checks.py $(own_checks_stage_flag)
+	$(own_checks_run) python3 scripts/own_checks.py --top $(own_checks_top) $(own_checks_stage_flag)
 
 # The ingress stands for every level, with every cell on SLVT and a quarter of its cell area in
 # hold buffers, and for both partitions' utilization. It is the routed ingress once there is one,
@@ -87,7 +95,7 @@ own-checks-bad:
 	@mkdir -p $(own_checks_bad)
 	@openroad -python -no_splash -exit $(own_checks_cases)/mix_bad.py $(own_checks_bad_source) $(own_checks_bad) \
 		> $(own_checks_bad)/mix_bad.log 2>&1 || { cat $(own_checks_bad)/mix_bad.log; exit 1; }
-	@! $(own_checks_run) python3 scripts/own_checks.py \
+	@! $(own_checks_run) python3 scripts/own_checks.py --top $(own_checks_top) \
 		--odb zrop_bank=$(own_checks_bad)/partition.odb --odb zrop_ingress=$(own_checks_bad)/partition.odb \
 		--odb zrop=$(own_checks_bad)/top.odb \
 		$(foreach level,$(own_checks_levels),--report $(level)=$(own_checks_cases)/ir_bad/$(level).json) \
@@ -117,3 +125,41 @@ own-signoff-timing:
 own-checks-all-bad:
 	$(MAKE) --no-print-directory --keep-going latency-bad reset-x-bad scan-shift-bad flat-timing-bad insertion-report-bad \
 		own-checks-bad
+
+# RELEASE 1.2
+# The same targets judge the ECO's top. Its floorplan check reads the routed database, the ECO
+# having no placed one, and the chain table that the ECO stitched.
+own_checks_eco = $(MAKE) --no-print-directory --keep-going own_checks_top=zrop_eco
+own_checks_eco_odb := build/eco/eco.odb
+own_checks_eco_chains := build/eco/scan_chains.tsv
+own_checks_eco_floorplan := $(own_checks_eco_out)/floorplan_bad.log
+
+own-signoff-eco:
+	$(MAKE) --no-print-directory --keep-going own-signoff-eco-sim own-signoff-eco-timing
+
+own-signoff-eco-sim:
+	$(own_checks_eco) scan-shift-zrop_eco check-floorplan-zrop_eco
+
+own-signoff-eco-timing:
+	$(own_checks_eco) flat-timing insertion-report own-checks
+
+own-checks-eco-all-bad:
+	$(own_checks_eco) scan-shift-bad-zrop_eco flat-timing-bad insertion-report-bad own-checks-bad \
+		check-floorplan-zrop_eco-bad
+
+check-floorplan-zrop_eco:
+	$(checks_openroad) scripts/check_floorplan.py zrop --odb $(own_checks_eco_odb) --chains $(own_checks_eco_chains)
+
+# Release 1.1's chain table leaves out the flops that the ECO added and stitched, so the ECO's
+# database must fail its chains with it, and nothing else.
+check-floorplan-zrop_eco-bad:
+	@mkdir -p $(own_checks_eco_out)
+	@! $(checks_openroad) scripts/check_floorplan.py zrop --odb $(own_checks_eco_odb) --chains build/zrop/scan_chains_cts.tsv \
+		--pending /dev/null > $(own_checks_eco_floorplan) 2>&1 || \
+		{ cat $(own_checks_eco_floorplan); echo "check_floorplan.py passed the ECO with release 1.1's chains"; exit 1; }
+	@grep '^FAIL\|^PASS\|^CHECK' $(own_checks_eco_floorplan)
+	@grep -q '^FAIL  chains .*scan flops are in no chain' $(own_checks_eco_floorplan) || \
+		{ echo "check_floorplan.py did not fail the flops left out of the chains"; exit 1; }
+	@! grep '^FAIL' $(own_checks_eco_floorplan) | grep -v '^FAIL  chains ' || \
+		{ echo "check_floorplan.py failed the ECO for another reason"; exit 1; }
+	@echo "check_floorplan.py failed the ECO with release 1.1's chains, as it must"

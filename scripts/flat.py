@@ -19,6 +19,30 @@ class Failed(Exception):
     pass
 
 
+# RELEASE 1.2
+# The ECO's top is release 1.1's top module changed on its routed database, so it keeps the
+# module, the constraints and the partitions. It has a routed stage only.
+ECO_TOP = "zrop_eco"
+ECO_DATABASE = Path("build/eco/eco.odb")
+ECO_SIGNOFF_RUN = Path("build/signoff/zrop-eco-final")
+
+
+def module_of(level):
+    return "zrop" if level == ECO_TOP else level
+
+
+def database(level, stage):
+    if level == ECO_TOP:
+        if stage != "final":
+            raise Failed(f"{level} has no {stage} database, only the routed {ECO_DATABASE}")
+        return ECO_DATABASE
+    return Path(f"build/{level}/{stage}.odb")
+
+
+def signoff_run(level):
+    return ECO_SIGNOFF_RUN if level == ECO_TOP else Path(f"build/signoff/{level}-final")
+
+
 def run(command, log, environment=None, seconds=SESSION_SECONDS):
     with open(log, "w") as output:
         try:
@@ -85,18 +109,18 @@ def placed_inputs(levels, folder, threads):
     libraries = " ".join(map(str, liberty("SS", folder)))
 
     def estimate(level):
-        database = Path(f"build/{level}/placed.odb")
-        if not database.is_file():
-            raise Failed(f"database {database} is missing")
+        placed = database(level, "placed")
+        if not placed.is_file():
+            raise Failed(f"database {placed} is missing")
         netlist, spef = folder / f"{level}.v", folder / f"{level}.spef"
         netlist.unlink(missing_ok=True)
         spef.unlink(missing_ok=True)
         run(["openroad", "-no_splash", "-exit", "scripts/estimate_parasitics.tcl"], folder / f"{level}.estimate.log",
-            {"DATABASE": str(database), "NETLIST": str(netlist), "SPEF": str(spef),
+            {"DATABASE": str(placed), "NETLIST": str(netlist), "SPEF": str(spef),
              "LIBERTY": libraries})
         for path in (netlist, spef):
             if not path.is_file():
-                raise Failed(f"openroad wrote no {path} from {database}")
+                raise Failed(f"openroad wrote no {path} from {placed}")
         return level, (netlist, {"SS": spef, "FF": spef})
 
     with ThreadPoolExecutor(max_workers=threads) as pool:
@@ -107,18 +131,18 @@ def final_inputs(levels):
     """Each level's final netlist and parasitics from its own sign-off run."""
     found = {}
     for level in levels:
-        run_folder = Path(f"build/signoff/{level}-final")
+        run_folder = signoff_run(level)
         netlist = run_folder / "layout/final.v"
         spefs = {corner: run_folder / f"parasitics/{corner}.spef" for corner in ("SS", "FF")}
         for path in [netlist, *spefs.values()]:
             if not path.is_file():
                 raise Failed(f"{path} is missing; it comes from a whole sign-off run of {level}")
-        database = Path(f"build/{level}/final.odb")
-        if not database.is_file():
-            raise Failed(f"database {database} is missing")
+        routed = database(level, "final")
+        if not routed.is_file():
+            raise Failed(f"database {routed} is missing")
         for path in [netlist, *spefs.values()]:
-            if path.stat().st_mtime < database.stat().st_mtime:
-                raise Failed(f"{path} is older than {database}; run sign-off of {level} again")
+            if path.stat().st_mtime < routed.stat().st_mtime:
+                raise Failed(f"{path} is older than {routed}; run sign-off of {level} again")
         found[level] = (netlist, spefs)
     return found
 
@@ -131,8 +155,9 @@ def inputs(top, stage, folder, threads):
         levels = final_inputs([top])
     else:
         levels = placed_inputs([top], folder, threads)
-    instances = partitions_of(levels[top][0]) if top == "zrop" else []
-    if top == "zrop" and len(instances) != 5:
+    whole = module_of(top) == "zrop"
+    instances = partitions_of(levels[top][0]) if whole else []
+    if whole and len(instances) != 5:
         raise Failed(f"the top's netlist instantiates {len(instances)} partitions, not five")
     used = sorted({level for _, level in instances})
     if used:
@@ -155,19 +180,19 @@ def inputs(top, stage, folder, threads):
 
 
 def latest_stage(top):
-    return "final" if Path(f"build/{top}/final.odb").is_file() else "placed"
+    return "final" if top == ECO_TOP or database(top, "final").is_file() else "placed"
 
 
 def session(script, top, mode, corner, design, folder, label, case=None, extra=None):
     """One sta session for one mode and one corner. Returns its log."""
     folder = Path(folder)
-    sdc = Path(f"constraints/{top}.{mode}.sdc")
+    sdc = Path(f"constraints/{module_of(top)}.{mode}.sdc")
     if not sdc.is_file():
         raise Failed(f"constraints {sdc} are missing")
     environment = {
         "FLAT_LIBERTY": " ".join(map(str, liberty(corner, folder))),
         "FLAT_NETLISTS": " ".join(design["netlists"]),
-        "FLAT_TOP": top,
+        "FLAT_TOP": module_of(top),
         "FLAT_PARASITICS": " ".join(design["parasitics"][corner]),
         "FLAT_CLOCK_TREE": "1" if design["clock_tree"] else "0",
         "FLAT_SDC": str(sdc),
@@ -188,10 +213,15 @@ def session(script, top, mode, corner, design, folder, label, case=None, extra=N
 
 
 # REPORT FILES
-def run_line(target, case):
+def make_target(target, top):
+    """The make command line of a check, which names the top where it is not release 1.1's."""
+    return target if top == "zrop" else f"{target} own_checks_top={top}"
+
+
+def run_line(target, case, top="zrop"):
     """The make target, commit and date of this run, for the first line of its summary."""
     if "MAKELEVEL" in os.environ:
-        how = f"make {target}-bad" if case else f"make {target}"
+        how = "make " + make_target(f"{target}-bad" if case else target, top)
     else:
         how = " ".join(["python3", *sys.argv])
     try:

@@ -56,7 +56,8 @@ def main():
     # EXCERPT
     if args.excerpt:
         try:
-            text = flat.excerpt(folder / "summary.txt", "flat-timing", EXCERPT_HEADS,
+            target = flat.make_target("flat-timing", args.top)
+            text = flat.excerpt(folder / "summary.txt", target, EXCERPT_HEADS,
                                 f"python3 scripts/flat_timing.py --excerpt {args.excerpt}", ("note:",))
         except flat.Failed as error:
             print(f"FLAT-TIMING FAIL excerpt: {error}")
@@ -68,7 +69,7 @@ def main():
 
     stage = args.stage or flat.latest_stage(args.top)
     folder.mkdir(parents=True, exist_ok=True)
-    run = flat.run_line("flat-timing", args.case)
+    run = flat.run_line("flat-timing", args.case, args.top)
     lines = []
 
     def say(line=""):

@@ -353,7 +353,8 @@ def main():
     # EXCERPT
     if args.excerpt:
         try:
-            text = flat.excerpt(folder / "summary.txt", "insertion-report", EXCERPT_HEADS,
+            target = flat.make_target("insertion-report", args.top)
+            text = flat.excerpt(folder / "summary.txt", target, EXCERPT_HEADS,
                                 f"python3 scripts/insertion_report.py --excerpt {args.excerpt}")
         except flat.Failed as error:
             print(f"INSERTION FAIL excerpt: {error}")
@@ -365,7 +366,7 @@ def main():
 
     stage = args.stage or flat.latest_stage(args.top)
     folder.mkdir(parents=True, exist_ok=True)
-    run = flat.run_line("insertion-report", args.case)
+    run = flat.run_line("insertion-report", args.case, args.top)
     lines = []
 
     def say(line=""):
@@ -377,12 +378,14 @@ def main():
         sys.exit(code)
 
     try:
+        # The ECO's top fails here for a placed stage, which it does not have.
+        flat.database(args.top, stage)
         if stage != "final":
-            reason = "the placed stage was asked for" if args.stage else f"build/{args.top}/final.odb is missing"
+            reason = "the placed stage was asked for" if args.stage else f"{flat.database(args.top, 'final')} is missing"
             raise Failed(f"no clock tree: {reason}, and placed databases have ideal clocks, so there is no "
                          "insertion delay to measure; the report needs every level's routed database and sign-off run")
         design_inputs = flat.inputs(args.top, stage, folder, args.threads)
-        design = Design(args.top, design_inputs["netlists"], design_inputs["instances"])
+        design = Design(flat.module_of(args.top), design_inputs["netlists"], design_inputs["instances"])
 
         # SINKS
         sinks = design.sinks()

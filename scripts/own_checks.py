@@ -13,6 +13,10 @@ SLVT_CELLS_PCT = 28.0       # at most
 IR_DROP_PCT = 3.0           # a rail, top and partition together
 RAILS = ("VDD", "VSS")
 TOOL_SECONDS = 900
+# Release 1.2's top, on release 1.1's partitions.
+ECO_TOP = "zrop_eco"
+ECO_DATABASE = Path("build/eco/eco.odb")
+ECO_REPORT = Path("build/signoff/zrop-eco-final/report.json")
 
 
 class Failed(Exception):
@@ -106,7 +110,8 @@ def drops(report, database):
         raise Failed(f"{report} is older than {database}; run sign-off again")
     try:
         run = json.loads(report.read_text())
-        items = run["checks"]["ir"]["items"]
+        check = run["checks"]["ir"]
+        items = check["items"]
     except (ValueError, KeyError, TypeError):
         if "ir" in (run.get("not_run") or []) if isinstance(run, dict) else False:
             raise Failed(f"the run in {report.parent} left the ir check out")
@@ -118,14 +123,17 @@ def drops(report, database):
         if rail in RAILS and match:
             found[rail] = float(match[1])
     if missing := [rail for rail in RAILS if rail not in found]:
+        if check.get("status") == "error":
+            text = "; ".join(item.get("text", "") for item in items)
+            raise Failed(f"the ir check in {report} stopped with an error: {text[:300]}")
         raise Failed(f"{report} gives no drop for {' or '.join(missing)}")
     return found
 
 
-def ir_drop(reports, databases, rail):
+def ir_drop(reports, databases, defaults, rail):
     # Only the level's own sign-off report is held to the date of its routed database.
     def fresh(level):
-        return databases[level] if reports[level] == default_report(level) else None
+        return databases[level] if reports[level] == defaults[level] else None
 
     top = drops(reports["zrop"], fresh("zrop"))
     worst = None
@@ -178,11 +186,18 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="a partition's LEF for a DEF of the top")
     parser.add_argument("--stage", choices=("placed", "final"), default="final",
                         help="the databases to read; the targets stand on the routed ones")
+    parser.add_argument("--top", choices=("zrop", ECO_TOP), default="zrop",
+                        help="the top whose database and sign-off report stand for zrop")
     args = parser.parse_args()
-    databases = {level: Path(f"build/{level}/{args.stage}.odb") for level in LEVELS} | \
-        {level: Path(path) for level, path in pairs(args.odb).items()}
-    reports = {level: default_report(level) for level in LEVELS} | \
-        {level: Path(path) for level, path in pairs(args.report).items()}
+    databases = {level: Path(f"build/{level}/{args.stage}.odb") for level in LEVELS}
+    defaults = {level: default_report(level) for level in LEVELS}
+    if args.top == ECO_TOP:
+        if args.stage != "final":
+            parser.error(f"{ECO_TOP} has no {args.stage} database, only the routed {ECO_DATABASE}")
+        databases["zrop"], defaults["zrop"] = ECO_DATABASE, ECO_REPORT
+        print(f"top   {ECO_TOP}: database {ECO_DATABASE}, sign-off report {ECO_REPORT}")
+    databases |= {level: Path(path) for level, path in pairs(args.odb).items()}
+    reports = defaults | {level: Path(path) for level, path in pairs(args.report).items()}
     definitions = pairs(args.definitions)
 
     mixes = {}
@@ -197,7 +212,7 @@ def main():
         ("hold_buffers", lambda: hold_buffers(mix_of_all())),
         ("slvt_cells", lambda: slvt(mix_of_all())),
         ("die_area", lambda: die_area(mix_of_all())),
-        *[(f"ir_drop_{rail}", lambda rail=rail: ir_drop(reports, databases, rail)) for rail in RAILS],
+        *[(f"ir_drop_{rail}", lambda rail=rail: ir_drop(reports, databases, defaults, rail)) for rail in RAILS],
         *[(f"utilization_{level.removeprefix('zrop_')}",
            lambda level=level: floorplan_item(level, "utilization", databases[level], definitions.get(level),
                                               routed=True))

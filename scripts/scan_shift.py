@@ -14,6 +14,8 @@ CLOCKS = ("clk_core", "clk_ring")
 SRAM = "fakeregfile_128x64"
 SRAM_MODEL = Path("rtl/sim/fakeregfile_128x64.sv")
 BENCH = Path("tests/scan_shift_tb.sv")
+ECO_NETLIST = Path("build/eco/eco.v")
+ECO_CHAINS = "build/eco/scan_chains.tsv"
 SIMULATION_SECONDS = 3600
 
 
@@ -22,7 +24,9 @@ Failed = flat.Failed
 
 # DATABASES AND NETLISTS
 def write_netlist(level, stage, folder):
-    source = Path(f"build/{level}/{stage}.odb")
+    source = flat.database(level, stage)
+    if level == flat.ECO_TOP:
+        return eco_netlist(source)
     if not source.is_file():
         raise Failed(f"database {source} is missing")
     output = folder / f"{level}.v"
@@ -33,6 +37,16 @@ def write_netlist(level, stage, folder):
         raise Failed(f"openroad wrote no netlist from {source}")
     print(f"netlist  {level} from {source}")
     return output
+
+
+def eco_netlist(source):
+    """The netlist that the ECO stage writes beside its database, without fill and taps."""
+    if not ECO_NETLIST.is_file():
+        raise Failed(f"netlist {ECO_NETLIST} is missing; the ECO stage writes it")
+    if source.is_file() and ECO_NETLIST.stat().st_mtime < source.stat().st_mtime:
+        raise Failed(f"{ECO_NETLIST} is older than {source}; run the ECO stage again")
+    print(f"netlist  {flat.ECO_TOP} from {ECO_NETLIST}")
+    return ECO_NETLIST
 
 
 def read_chains(path):
@@ -65,7 +79,9 @@ def read_chains(path):
 
 def chain_file(level, stage):
     """The chain table that the level's database at this stage follows: the clock-tree
-    stage orders every level's chains again by clock leaf."""
+    stage orders every level's chains again by clock leaf, and the ECO stitches its new flops in."""
+    if level == flat.ECO_TOP:
+        return ECO_CHAINS
     if stage == "final":
         return f"build/{level}/scan_chains_cts.tsv"
     return f"build/{level}/scan_chains.tsv"
@@ -170,7 +186,7 @@ def wrapper(module, width):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift through every chain of a level's netlist.")
-    parser.add_argument("level", choices=PARTITIONS + ("zrop",))
+    parser.add_argument("level", choices=PARTITIONS + ("zrop", flat.ECO_TOP))
     parser.add_argument("--stage", choices=("placed", "final"), help="default: final, else placed")
     parser.add_argument("--out", default=None)
     parser.add_argument("--swap", help="a case that exchanges the SI nets of two flops of one chain")
@@ -179,11 +195,12 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
 
     # Every level of the run comes from the same stage as the level under test.
-    stage = args.stage or ("final" if Path(f"build/{args.level}/final.odb").is_file() else "placed")
+    stage = args.stage or flat.latest_stage(args.level)
+    module = flat.module_of(args.level)
 
     try:
         # NETLISTS
-        levels_used = [args.level] + (list(PARTITIONS) if args.level == "zrop" else [])
+        levels_used = [args.level] + (list(PARTITIONS) if module == "zrop" else [])
         files = {level: write_netlist(level, stage, folder) for level in levels_used}
         chains = {level: read_chains(chain_file(level, stage)) for level in levels_used}
         parsed = {}
@@ -203,7 +220,7 @@ def main():
             cells.update(cell_models.read_cells([flat.SRAM_LIBERTY], {SRAM}))
 
         # CHAINS
-        levels = {level: Level(parsed[level], parsed, cells) for level in levels_used}
+        levels = {level: Level(parsed[flat.module_of(level)], parsed, cells) for level in levels_used}
         if args.swap:
             case = Path(args.swap)
             if not case.is_file():
@@ -214,18 +231,18 @@ def main():
             index, first, second = map(int, rows[0])
             if index not in chains[args.level]:
                 raise Failed(f"{args.level} has no chain {index}")
-            texts[args.level] = swap_scan_inputs(texts[args.level], parsed[args.level], chains[args.level][index],
+            texts[args.level] = swap_scan_inputs(texts[args.level], parsed[module], chains[args.level][index],
                                                  first, second)
             files[args.level] = folder / f"{args.level}.broken.v"
             files[args.level].write_text(texts[args.level])
         table = chain_table(args.level, levels, chains)
-        width = len(parsed[args.level].port_bits("scan_in"))
+        width = len(parsed[module].port_bits("scan_in"))
         table_file = folder / "chains.txt"
         table_file.write_text("".join(f"{bit} {length} {inversions % 2}\n"
                                       for bit, (length, inversions, _) in sorted(table.items())))
         for bit, (length, inversions, what) in sorted(table.items()):
             print(f"chain    scan_in[{bit}]: {what}, {length} flops, {'inverting' if inversions % 2 else 'not inverting'}")
-        (folder / "dut.v").write_text(wrapper(parsed[args.level], width))
+        (folder / "dut.v").write_text(wrapper(parsed[module], width))
 
         # SIMULATION
         simulation = folder / "sim.vvp"
