@@ -1203,8 +1203,11 @@ top database (``build/zrop/final.odb``). Every released cell stays locked, with 
 - Clock. The new clock gate hangs on the tree net that drives counter 12's gate, the last of the existing counters,
   and copies that counter's branch: the same gate cell (``ICGx1_ASAP7_75t_R``), leaf buffers of the tree's cell
   (``BUFx12_ASAP7_75t_SL``) with 16 flops each, and flops within 50 um of their leaf. A gate that drove its 32 flops
-  alone would put them about 110 ps late and the flat skew near 190 ps (DR-15). The event register takes the
-  nearest leaf net of the core clock with fewer than 30 sinks. The stage's log gives the branch's mean latency
+  alone would put them about 110 ps late and the flat skew near 190 ps (DR-15). The event register is a port register
+  of ``readout_ready``, whose clock sign-off holds within 5% of the period of the port registers' mean. It takes,
+  of the core clock's leaf nets within 60 um that have fewer than 30 sinks, the one whose arrival on release 1.1's
+  parasitics lies nearest the mean arrival of all leaves. The nearest leaf, close to the clock root, put it 83 ps
+  ahead of that mean in the first trial. The stage's log gives the branch's mean latency
   against the trim's aim (the latest partition clock pin plus 1.05 times the partitions' routed latency) before
   any repair.
 - Scan. The 33 new flops join the top's four core chains, 8 or 9 a chain: the counter's flops in four groups of

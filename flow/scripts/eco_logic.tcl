@@ -341,22 +341,53 @@ foreach buffer $leaves half [list [lrange $sorted 0 15] [lrange $sorted 16 31]] 
   $buffer setLocation [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / 16}] \
     [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / 16}]
 }
-set event_leaf ""
-set best ""
+# The event register is a port register of readout_ready, and sign-off holds each port
+# register's clock within 5% of the period of the port registers' mean. In a trial the
+# nearest leaf, close to the clock root, was 83 ps early. So the leaf is chosen by its
+# arrival on the release's parasitics: of the leaves within 60 um with room for a flop, the
+# one nearest the mean arrival of all leaves, weighted by their flops.
+foreach corner $corners {
+  read_spef -corner $corner build/zrop/final.spef
+}
+sta::worst_slack_cmd max
+set leaf_nets {}
+set weighted 0.0
+set flops 0
 foreach net [$block getNets] {
   if {![string match clknet_leaf* [$net getName]]} {
     continue
   }
   set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {$sinks >= 30 || $driver eq ""} {
+  if {$driver eq "" || [$driver findITerm Y] eq "NULL"} {
     continue
   }
-  set reach [distance [centre $driver] [centre $event_flop]]
-  if {$best eq "" || $reach < $best} {
-    set best $reach
-    set event_leaf $net
+  if {[catch {sta::time_sta_ui [clock_arrival [get_pins [$driver getName]/Y] max]} arrival]} {
+    puts "ECO CLOCK: leaf [$net getName] left out, $arrival"
+    continue
   }
+  set weighted [expr {$weighted + $sinks * $arrival}]
+  incr flops $sinks
+  lappend leaf_nets [list $net $driver $sinks $arrival]
+}
+set leaf_mean [expr {$weighted / $flops}]
+set event_leaf ""
+set best ""
+foreach entry $leaf_nets {
+  lassign $entry net driver sinks arrival
+  set reach [distance [centre $driver] [centre $event_flop]]
+  if {$sinks >= 30 || $reach > 60 * $dbu} {
+    continue
+  }
+  if {$best eq "" || abs($arrival - $leaf_mean) < $best} {
+    set best [expr {abs($arrival - $leaf_mean)}]
+    set event_leaf $net
+    set event_reach $reach
+    set event_arrival $arrival
+  }
+}
+if {$event_leaf eq ""} {
+  error "no clock leaf with room for the event flop within 60 um"
 }
 [$event_flop findITerm CLK] connect $event_leaf
 detailed_placement
@@ -366,8 +397,8 @@ foreach inst $new_insts {
   }
 }
 
-puts [format "ECO CLOCK: gate on %s, leaves %s, event flop on %s (%.1f um from its driver)" \
-  [$gate_net getName] $leaf_cell [$event_leaf getName] [expr {double($best) / $dbu}]]
+puts [format "ECO CLOCK: gate on %s, leaves %s, event flop on %s (%.1f um from its driver, %.1f ps against the leaves' mean of %.1f ps)" \
+  [$gate_net getName] $leaf_cell [$event_leaf getName] [expr {double($event_reach) / $dbu}] $event_arrival $leaf_mean]
 foreach buffer $leaves {
   set far 0
   foreach iterm [[driven_net $buffer Y] getITerms] {
