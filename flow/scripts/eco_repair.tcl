@@ -31,11 +31,29 @@ repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -skip_gate_cloning 
 dict for {inst master} $masters {
   $inst setDoNotTouch 0
 }
+
+# The event register reads readout_ready, which also starts the top's worst setup path.
+# Left free, hold repair put its buffer on the port's own net, ahead of the input buffer,
+# and cost that path 23 ps in a trial. The port's nets are therefore kept from buffering,
+# so that the event's hold buffers go behind its gate.
+set ready_net [[$block findBTerm readout_ready] getNet]
+set ready_nets [list $ready_net]
+foreach iterm [$ready_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ready_nets [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+foreach net $ready_nets {
+  $net setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 5
 dict for {inst master} $masters {
   if {[[$inst getMaster] getName] ne $master} {
     error "repair resized the released cell [$inst getName] from $master to [[$inst getMaster] getName]"
   }
+}
+foreach net $ready_nets {
+  $net setDoNotTouch 0
 }
 detailed_placement
 set changed {}

@@ -25,7 +25,7 @@ in `runs/`.
 
 ## Status
 
-Release 1.0 is signed off at commit d93cc5b (tag `v1.0`), and stays buildable from that commit.
+Release 1.0 is signed off at commit d93cc5b, and stays buildable from that commit.
 
 Release 1.1, the area recovery, is the whole `make signoff` of commit 272c4c0 (run record *Release 1.1 closure:
 slew on the routed bank and the top's clock trim*). It orders every level's scan chains by clock leaf, repairs the
@@ -46,6 +46,16 @@ sign-off runs and own scripts were started by hand with the commands that `make 
 - `signoff run --release` passed at every level on the same build, into `build/signoff/LEVEL-release`. `make handoff` and `make port-budgets` were run on it too.
 
 `signoff/pending` holds no open item.
+
+Release 1.2 adds the readout stall counter (`READOUT_STALLS` at 0x1E, `ID` 0x5A520002) as a functional ECO on
+release 1.1's routed top (`make eco`, configuration `signoff/zrop_eco.toml`, specification section *Release 1.2:
+readout stall counter*). It is not signed off yet. Its stages were built on a copy of release 1.1's run build,
+not in a whole `make signoff`. A first sign-off run of `zrop-eco` on that build passed 26 checks (equivalence, rtl,
+frozen placement, goals, slack, DRC and LVS among them: 245 cells added, 0 moved, resized or removed, 386 nets
+routed again) and failed on port skew (the event register on an early clock leaf), the frozen table's unused fill
+exceptions, the power workload's run name and the missing record row. The stage and configuration were changed
+for each, and the rebuilt ECO (setup +45.7 ps, hold +10.0 ps at the flow's final report) has not been judged by
+sign-off yet. The whole `make signoff` of release 1.2 and `signoff run --release` have not been run.
 
 The RTL is frozen at commit 903be17. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -145,7 +155,9 @@ four-state reset and reset-edge simulations with their bad cases.
 | `make latency`, `make reset-x`, `make reset-edge` | own simulations: uncontended latency, four-state reset state, reset assertion at a clock edge; each has a `-bad` target that must fail |
 | `make place`, `make final`, `make abstract` | the flow through placement, to GDS, and the partitions' abstracts |
 | `make handoff` | each level's views for use outside the project, from its routed database, in `build/handoff/LEVEL/` with a manifest |
-| `make signoff` | rebuilds every level to GDS, runs `signoff` on each and the own scripts; takes hours, outside CI |
+| `make eco`, `make eco-src` | release 1.2: the patched copy of the sources under `build/eco/src`, and the ECO on release 1.1's routed top |
+| `make signoff` | rebuilds every level to GDS and the ECO, runs `signoff` on each and the own scripts on both tops; takes hours, outside CI |
+| `make own-signoff-eco`, `make own-checks-eco-all-bad` | the same own checks on the ECO's top |
 | `make own-signoff`, `make own-checks-all-bad` | the own scan shift, flat timing, insertion-delay, target and top floorplan checks, and their bad cases |
 | `make port-budgets` | each partition port group's time used on each side in flat timing, against its budget, as the table in `doc/port_budgets_flat.rst` |
 | `make cell-breakdown`, `make worst-paths` | the routed cells counted flat by class; the three worst setup and hold paths of each level's last sign-off run |
