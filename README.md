@@ -45,7 +45,7 @@ sign-off runs and own scripts were started by hand with the commands that `make 
   75,573.8 um2 against 78,000 um2.
 - `signoff run --release` passed at every level on the same build, into `build/signoff/LEVEL-release`. `make handoff` and `make port-budgets` were run on it too.
 
-`signoff/pending` holds no open item.
+`signoff/pending` holds no open item of release 1.1. It lists release 1.2's missing record row.
 
 Release 1.2 adds the readout stall counter (`READOUT_STALLS` at 0x1E, `ID` 0x5A520002) as a functional ECO on
 release 1.1's routed top (`make eco`, configuration `signoff/zrop_eco.toml`, specification section *Release 1.2:
