@@ -159,7 +159,10 @@ Clocks
 ------
 
 ``clk_core`` (850 MHz) and ``clk_ring`` (250 MHz, asynchronous to it) enter on the south edge below the hub.
-Both run at 100 MHz in shift mode. The block's I/O budgets (470 ps at the hit ports, 590 ps at the readout, 1.6 ns
+Both run at 100 MHz in shift mode. ``clk_ring`` may stop in ``func``. The core goes on, and a ring access under way
+completes when the clock runs again. The ring's refusal window at a core reset (*Saltation-ZROP interface*, Meeting
+requests) needs a ``clk_ring`` period of 3.0 to 5.5 ns and the clock running for the first five ``clk_ring`` cycles
+after ``rst_core_n`` falls. The block's I/O budgets (470 ps at the hit ports, 590 ps at the readout, 1.6 ns
 at the ring) count from the mean clock arrival at the block's registers, not from the clock pin. The chip must
 therefore clock its registers that face the block about one mean latency after the block's clock pin, or take
 the difference out of its own side of each budget.
@@ -296,8 +299,7 @@ Register ring
 The block is one node of the daisy-chained register ring on ``clk_ring``. ``ring_in_*`` comes from the previous
 node and ``ring_out_*`` goes to the next, with 1.6 ns of input and output delay. ``ring_node_id`` is a static
 strap that sets this node's address. Every beat that the node does not take leaves one ``clk_ring`` cycle after it
-arrived, and a request is answered within 24 ``clk_ring`` cycles once an output slot is free. The packet and the
-register map are in *Saltation-ZROP interface*, Register ring.
+arrived. The packet, the response time and the register map are in *Saltation-ZROP interface*, Register ring.
 
 Port budgets
 ------------

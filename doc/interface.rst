@@ -157,7 +157,7 @@ primitive ID. Two hits with equal keys leave that key.
 
 A beat is handled as follows.
 
-- Opcode 3 is dropped and counted in ``DROPPED_OPCODE``, whatever its tag.
+- Opcode 3 is dropped and counted in ``DROPPED_OPCODE`` alone, whatever its tag.
 - A beat whose tag differs from the current tile tag is dropped and counted in ``DROPPED_TAG``. A dropped end does not
   end the port.
 - Opcode 0 or 1 with the current tag is a hit and is counted in ``HITS_PORTn``.
@@ -182,15 +182,19 @@ After a core reset the tile tag is 0, every sample is empty and every hit port i
 2. Drain. Once all four ports have ended, the block finishes every hit it has accepted. Hits that each port sent before
    its end are all included in the tile.
 3. Readout. The 1,024 beats leave on the readout port.
-4. Clear. After beat 1,023 has been transferred, every sample is emptied, the tile tag advances by one (modulo 4) and all
-   four hit ports open for the next tile.
+4. Clear. After beat 1,023 has been transferred, every sample is emptied, the tile tag advances by one (modulo 4), the
+   tile number by one, and all four hit ports open together for the next tile. A hit can first be taken at the fourth
+   ``clk_core`` edge after the edge that transfers beat 1,023.
 
 A port that has ended keeps its ready low through drain, readout and clear, so no hit of the next tile can meet the
 readout. A port that has not ended may see beats of the next tag arrive early. They are dropped as stale, because the
 tag has not advanced yet. The ray-intersection units are expected to send the next tile only to a port that has opened.
 
-A ray-intersection unit that never ends its tile is closed from the ring by ``FORCE_CLOSE``. Its port's ready falls and
-the port counts as ended. Hits it transferred before that are kept.
+A ray-intersection unit that never ends its tile is closed from the ring by ``FORCE_CLOSE``. Software reads the
+current tile's number there and writes it back. Every port that has not ended then has its ready fall and counts as
+ended. Hits it transferred before that are kept, including one transferred at the edge at which its ready falls. A
+force that lands in the clear step closes the next tile's ports one or two cycles after they open, and the hits taken in
+those cycles are kept. The tile number is 32 bits wide, so a late write never matches a later tile.
 
 Meeting requests
 ----------------
@@ -222,15 +226,16 @@ Meeting requests
      - Dropped and counted in ``DROPPED_TAG``.
    * - End with a stale tag
      - Dropped and counted. The port stays open.
-   * - ``FORCE_CLOSE`` with a tag other than the current one, or after all ports have ended
+   * - ``FORCE_CLOSE`` with a number other than the current tile's, or after all ports have ended
      - No effect. The write is answered normally.
    * - Ring request to this node while it holds one
      - Answered at once with the error flag set and not executed.
    * - Ring request to this node while the core is in reset
      - Answered with the error flag set and not executed. The core's reset state reaches the ring through a synchronizer,
-       so the window runs from the first ``clk_ring`` edge after ``rst_core_n`` falls until 3 ``clk_ring`` cycles after
-       the hit ports open. A request in that window is answered at once, or, if it arrived in the first 3 ``clk_ring``
-       cycles of the core reset, once the reset has ended.
+       so the window runs from the first ``clk_ring`` edge after ``rst_core_n`` falls to the fifth ``clk_ring`` edge
+       after the hit ports open (the sixth when the synchronizer adds a cycle). A request in that window is answered at
+       once, or, if it arrived at one of the first three ``clk_ring`` edges after ``rst_core_n`` fell (four when the
+       synchronizer adds a cycle), once the reset has ended.
    * - Request to an unmapped address, or a write to ``ID`` or ``STATUS``
      - Answered with the error flag set. Nothing changes.
 
@@ -300,8 +305,8 @@ Ring packet, one beat:
 The node takes a request (response 0) whose node field equals ``ring_node_id``. Every other beat, responses included,
 leaves on ``ring_out`` exactly one ``clk_ring`` cycle after it arrived. The node holds one request at a time and
 answers it in the first cycle in which no beat is passed through. The response carries response 1, the node's own ID,
-the request's write bit and address, the error flag, and the data: the register's value for a read, the written data
-for a write, and 0 with the error flag. A request that is taken leaves no beat of its own, so the output cycle that it
+the request's write bit and address, the error flag, and the data: the register's value for a read, the request's data
+as sent for a write, and 0 with the error flag. A request that is taken leaves no beat of its own, so the output cycle that it
 frees is the one that carries an error answer sent at once.
 
 .. list-table::
@@ -321,8 +326,9 @@ frees is the one that carries an error answer sent at once.
      - ``STATUS``
      - read
      - 0
-     - ``[1:0]`` tile tag, ``[3:2]`` tile state (0 accumulate, 1 drain, 2 readout, 3 clear), ``[7:4]`` ports ended,
-       ``[11:8]`` banks drained
+     - ``[1:0]`` tile tag, ``[3:2]`` tile state (0 accumulate, 1 drain, 2 readout, 3 clear), ``[7:4]`` ports ended
+       (bit 4 + n for port n), ``[11:8]`` banks drained (bit 8 + b for bank b). In the clear state it shows the
+       advanced tag, every port ended and no bank drained.
    * - 0x02
      - ``TILE_TAG``
      - read, write
@@ -330,12 +336,13 @@ frees is the one that carries an error answer sent at once.
      - ``[1:0]`` current tile tag. A write sets it at once.
    * - 0x03
      - ``FORCE_CLOSE``
-     - write
-     -
-     - ``[1:0]`` tag of the tile to close. Takes effect only while that tag is current and some port has not ended,
-       which includes the clear step once the tag has advanced. The ready of every closed port is low by the time the
-       response leaves.
-       Reads 0.
+     - read, write
+     - 0
+     - A read gives the current tile's number, 32 bits, which counts the tiles whose readout has finished since the
+       core reset and advances with the tag. A write names the tile to close by that number. It takes effect only while
+       that tile is current and some port has not ended, which includes the clear step once the number has advanced.
+       The ready of every closed port is low by the time the response leaves. From release 1.2. Release 1.1 reads 0
+       and compares only the write's ``[1:0]`` with the tag.
    * - 0x10 to 0x13
      - ``HITS_PORTn``
      - read, write clears
@@ -379,15 +386,21 @@ frees is the one that carries an error answer sent at once.
        release 1.2. Release 1.1 answers 0x1E as unmapped, with the error flag.
 
 Unused bits read 0, and a write to ``TILE_TAG`` keeps only its two low bits. ``STATUS[11:8]`` sets a bank's bit when
-that bank has written every hit of the tile and clears all four at the clear step. A request is answered within 24
-``clk_ring`` cycles once an output slot is free.
+that bank has written every hit of the tile and clears all four at the clear step. A response is ready within 24
+``clk_ring`` cycles of the take and leaves in the first free output slot after that. A request that meets a core reset
+is answered as Meeting requests gives.
 
-Counters are 32 bits wide and wrap. A write to a counter clears it, whatever the data. An event in the cycle of the clear
+Counters are 32 bits wide and wrap. A read returns the register as it stands at one ``clk_core`` edge between the take
+and the response. An exact counter counts an event at most three ``clk_core`` edges after it occurs at the ports, and
+``STATUS`` shows a port's end from the edge that transfers it. A write to a counter clears it, whatever the data. An event in the cycle of the clear
 may or may not be counted. Counters reset with the core, and a ring reset alone leaves them as they are. Any other
 address is unmapped. Software tells the releases apart by ``ID``.
 
 Throughput
 ----------
 
-With every port sending one hit a cycle, each port to a bank of its own and no sample repeated within 16 hits, the
-block accepts four hits a cycle. Hits from several ports to one bank share that bank's one hit a cycle.
+With every port sending one hit a cycle, the block accepts four hits a cycle when the four hits of each cycle go to
+four different banks and no bank is sent a sample that was among the previous four hits sent to that bank, from any
+port. The count is per bank, and which port sends to which bank is free. A closer repeat costs that bank a cycle and
+can slow every port for the rest of the tile, to under three hits a cycle. Hits from several ports to one bank share
+that bank's one hit a cycle.

@@ -31,8 +31,17 @@ bank the 10-bit pixel index {y, x} selects the SRAM with bits [9:7] and the row 
 therefore holds four pixel rows.
 
 Every hop of the hit path is a two-entry skid buffer whose ready comes from a flop. No combinational path crosses
-a partition boundary, and each lane moves one hit a cycle. The block takes four hits a cycle when they fall in
-different banks. Hits to one bank share that bank's one hit a cycle.
+a partition boundary, and each lane moves one hit a cycle. The block takes four hits a cycle when the four hits
+of each cycle fall in four different banks and no bank is sent a sample that was among the previous four hits sent
+to that bank, from any port. Hits to one bank share that bank's one hit a cycle.
+
+A closer repeat misses the requirement of four hits a cycle whenever they fall in different banks. The repeat waits
+in the bank's conflict queue, and when it issues it holds back a hit without a conflict for one cycle. The lane
+whose head waits blocks the hits behind it, the lanes' heads fall out of step, and while every port sends every
+cycle they often stay so. With the four banks in a new order each cycle and bank 0 repeating the previous cycle's
+sample every 100 cycles, the block took 2.91 to 3.30 hits a cycle over six seeds (``make throughput``). Meeting the
+requirement needs a change in the partitions, the crossbar's head-of-line blocking or a conflict that costs no
+cycle, and the partitions are frozen at release 1.1.
 
 Levels
 ------
@@ -510,24 +519,45 @@ clocked only when written.
 Force-close
 ~~~~~~~~~~~
 
-A ring write to ``FORCE_CLOSE`` closes a tile for a unit that never sends its end. The write carries the tag of
-the tile to close, and takes effect only if that tag is current and the tile is still open for hits. That is the
-case while the tile accumulates with some port not ended, and also in the clear state, where the tag has already
-advanced to the tile that is about to open. The tile control then sends one force pulse to the ingress, one edge
+A ring write to ``FORCE_CLOSE`` closes a tile for a unit that never sends its end. The write carries the number of
+the tile to close, which software reads at the same address, and takes effect only if that tile is current and
+still open for hits. That is the case while the tile accumulates with some port not ended, and also in the clear
+state, where the number has already advanced to the tile that is about to open. The tile control keeps the number
+in a 32-bit register beside the tag. It resets to 0 with the core and advances with the tag at the end of each
+readout, but a ``TILE_TAG`` write leaves it alone. The tile control then sends one force pulse to the ingress, one edge
 after any tile-open pulse, and the ingress ends every port that has not ended. Their readies fall at that edge,
 the hits they transferred before it are kept, and the drain follows as usual.
 
-A late write, which arrives after its tile has closed, finds another tag current and does nothing (R2-3). The
-write is answered normally in every case.
+A late write, which arrives after its tile has closed, finds another number current and does nothing (R2-3). The
+tag alone would not do, because it comes round every fourth tile, and a write four tiles late would close the tile
+under way. The number comes round only after 2^32 tiles, over an hour at the fastest tile rate. The write is
+answered normally in every case.
 
 Register ring and crossing
 --------------------------
 
 The ring node ``zrop_ring_node`` runs on ``clk_ring``. It takes a request whose node field equals
 ``ring_node_id``, passes every other beat one ring cycle later, and holds one request at a time. A second request
-to this node while it holds one, or any request while the core is in reset, is answered at once with the error
+to this node while it holds one, or any request while the core is not ready, is answered at once with the error
 flag, in the output slot that the request would have used. The packet format and the answers are in the
 interface note.
+
+The core's reset state ``core_rst_n`` reaches the node through two flops, and the node counts the core as ready
+only once that synchronized state has been high for three more ring edges. The node therefore still takes a
+request at the first two or three ring edges after ``rst_core_n`` falls (four with the synchronizer's extra
+cycle), before it sees the reset. The core side answers such a request with the error flag once its reset has
+ended, and never executes it, by a quiet time after every core reset.
+
+- The latest such take comes 1.2 ns plus three ring periods after the pin falls, and its req rises one ring period
+  later. With the core side's two synchronizer flops and one more for a late capture, that req is visible in the
+  core within 5.9 ns plus four ring periods of the fall, 21.9 ns at 250 MHz.
+- The core side leaves reset at the seventh core edge after the pin rises at the earliest (the sixth core edge
+  after the fall), and its quiet time ends 17 edges later, 28.2 ns after the fall at the shortest. A req high then
+  is answered with the error flag.
+- A new request is taken at the sixth ring edge after the core leaves reset at the earliest, so its req rises six
+  ring periods after that and is visible two core edges later. With the quiet time's 17 edges (20.0 ns) before it,
+  that needs a ring period over 2.94 ns. The first bound needs one under 5.57 ns. At 250 MHz each side has over
+  6 ns of margin.
 
 The node hands its request to the core through a four-phase req/ack handshake. Only req and ack and the core's
 reset cross through synchronizers. The request words (write, address, data) and the response words (error, data)
@@ -550,10 +580,8 @@ are held still while req or ack is high, and are captured only after the handsha
      - response words captured and req low, the answer goes out in the first cycle without an incoming beat
    * - core
      - quiet
-     - 8 cycles after a core reset with ack low
-   * - core
-     - first look
-     - a req already high is acked with the error flag and not executed
+     - 16 cycles after every core reset with ack low, then a req that is high is acked with the error flag and not
+       executed
    * - core
      - idle, capture, access
      - on a synchronized req, the request words are captured, the access is made in ``zrop_regs`` and the
@@ -1155,126 +1183,57 @@ strap a rail on M9 dropped 8.5% from the bumps, and the kit allows no M9 strap w
 
 SLVT cells are limited to 28% of the cells, and hold buffers to 10% of the cell area.
 
-Release 1.2: readout stall counter
-----------------------------------
+Release 1.2: readout stall counter and two repairs
+--------------------------------------------------
 
 Release 1.2 adds the counter ``READOUT_STALLS`` at 0x1E and changes ``ID`` to 0x5A520002, as the interface note
-specifies. Nothing else at the ports changes. The change is made as a functional ECO on release 1.1's routed top,
-the way a late change reaches a block whose partitions and top are already routed. The partitions are not
-touched: their databases, GDS, abstracts and timing views are release 1.1's.
+specifies. It also repairs two faults of release 1.1 in the top: a ring request taken at the start of a core reset
+was executed after it (Register ring and crossing above), and a ``FORCE_CLOSE`` that came four tiles late closed the
+tile under way, because the write named its tile by the two-bit tag (Force-close above). ``FORCE_CLOSE`` now reads
+the current tile's number and a write carries it. No port changes. The partitions are not touched: their databases,
+GDS, abstracts and timing views are release 1.1's.
 
 Sources
 ~~~~~~~
 
 The RTL, testbench, reference model and cases of release 1.1 stay as they are, so make still builds release 1.1
-from the same checkout. The change is a patch series in ``eco/``: the RTL (``zrop_pkg``, ``zrop_regs`` and the
-event's wiring in ``zrop``), the reference model and the testbench. Make applies it to a copy of the sources under
-``build/eco/src``, where the copy's model writes the copy's cases and the copy's design file points every bench run
-at them (``+cases=``). The bench already has its twelve runs, so the counter is checked inside existing runs: the
-readout backpressure run counts the stall edges at the ports itself and compares the register with that count once
-the readout has finished, both reset runs check a core reset to 0 and a ring reset that keeps the count, and the ring
-run reads ``ID`` and 0x1E without the error flag. The copy's top is synthesized as release 1.1's was, with the
-partitions as black boxes, and its netlist is the reference for equivalence.
+from the same checkout. The change is a patch series in ``eco/``: the RTL (``zrop_pkg``, ``zrop_regs``,
+``zrop_tile_ctrl``, ``zrop_ring_node``, ``zrop_cdc_handshake`` and the wiring in ``zrop``), the reference model and
+the testbench. Make applies it to a copy of the sources under ``build/eco/src``, where the copy's model writes the
+copy's cases and the copy's design file points every bench run at them (``+cases=``). The bench keeps its twelve
+runs, and the changes are checked inside them.
+
+- The readout backpressure run counts the stall edges at the ports itself and compares ``READOUT_STALLS`` with that
+  count once the readout has finished. Both reset runs check that a core reset clears it and a ring reset keeps it,
+  and the ring run reads ``ID`` and 0x1E without the error flag.
+- The core reset run sends a ``TILE_TAG`` write to each of the first three ring edges after ``rst_core_n`` falls,
+  for reset pulses of one to six core edges at several phases between the clocks, and requires the error flag and
+  ``TILE_TAG`` at 0 afterwards. It also checks both ends of the refusal window.
+- The force-close run lets a ``FORCE_CLOSE`` for a tile arrive four tiles late, while a tile with the same tag
+  accumulates, and requires ``STATUS`` unchanged and every hit of that tile in its readout.
 
 In the RTL the counter is a fourteenth counter of ``zrop_regs``, with its own clock gate and an event register
 (``readout_stall_q``) that registers ``readout_valid & ~readout_ready``. It is read, cleared by a write, reset with
 the core and wraps like the other counters.
 
-Method
+Layout
 ~~~~~~
 
-No tool computes a functional patch, so the ECO is a scripted stage of plain tool commands on release 1.1's routed
-top database (``build/zrop/final.odb``). Every released cell stays locked, with its size, through the whole stage.
+The repairs change logic of the routed top: the crossing's states, the ring node's refusal, the force's compare and
+the read mux. A functional ECO on release 1.1's routed top would have to remove and replace released cells there,
+so the copy's top is laid out again instead. It is synthesized as release 1.1's top was, with the partitions as
+black boxes, and its netlist is the reference for equivalence. The top's flow then takes it from the floorplan to
+GDS with release 1.1's scripts and settings, on release 1.1's partition abstracts, in a workspace of its own
+(``build/eco-top``, ``make eco-top``). The outline, the ports, their pins and their order stay release 1.1's, and
+the sign-off configuration ``signoff/zrop_eco.toml`` (name ``zrop-eco``) holds them frozen against release 1.1's
+routed top. The top gains 68 flops (33 for the counter, 32 for the tile number and three in the ring node), so its
+four core chains grow from 1,321 flops to 1,337 or 1,338 each, within the bound of 1,350, and the ring chain from
+128 to 131.
 
-- Cones. The registers and the clock gate of the copy's synthesis that release 1.1 lacks are new, and so is every
-  gate of their input cones, up to a released register or partition, a port or a tie cell. Registers are matched by
-  name only, since gate names belong to one synthesis. The new registers keep their synthesized names, so that
-  equivalence pairs them, and the flops become their scan twins as in the release.
-- Read path. The crossing's response words (``u_cdc.response_data``, ``u_cdc.response_error``) are found by name.
-  The release's read mux is left in place and a patch sits in front of each flop's D pin. In the state that loads
-  the words, the release gives zero data and the error flag at 0x1E, so each data bit ORs in the new count there and
-  the error flag is masked. The ID's two low bits are forced from 01 to 10 at address 0. The loading state is one
-  flop of the crossing's one-hot state register. The stage finds it by its function: with that flop set and the
-  ID's address held, the release netlist loads the release ID into all 32 data flops, whatever its other inputs
-  (``scripts/eco_access_state.py``, 64 random trials a state flop).
-- Event. ``readout_ready`` starts the top's worst setup path (+48.8 ps, into a readout slice's clock gate, in
-  release 1.1). The event's gates and its register start beside ``readout_ready``'s input buffer, so that only the
-  registered event travels to the counter and the buffer sees two gate inputs more (DR-17).
-- Clock. The new clock gate hangs on the tree net that drives counter 12's gate, the last of the existing counters,
-  and copies that counter's branch: the same gate cell (``ICGx1_ASAP7_75t_R``), leaf buffers of the tree's cell
-  (``BUFx12_ASAP7_75t_SL``) with 16 flops each, and flops within 50 um of their leaf. A gate that drove its 32 flops
-  alone would put them about 110 ps late and the flat skew near 190 ps (DR-15). The event register is a port register
-  of ``readout_ready``, whose clock sign-off holds within 5% of the period of the port registers' mean. It takes,
-  of the core clock's leaf nets within 60 um that have fewer than 30 sinks, the one whose arrival on release 1.1's
-  parasitics lies nearest the mean arrival of all leaves. The nearest leaf, close to the clock root, put it 83 ps
-  ahead of that mean in the first trial. The stage's log gives the branch's mean latency
-  against the trim's aim (the latest partition clock pin plus 1.05 times the partitions' routed latency) before
-  any repair.
-- Scan. The 33 new flops join the top's four core chains, 8 or 9 a chain: the counter's flops in four groups of
-  eight by place, each after the released flop of its chain nearest to it, and the event flop after the nearest
-  flop of the nearest chain. The first new flop takes the SI net of the flop that followed, which takes the last new
-  flop's QN. The chains go from 1,321 flops each to 1,330, 1,329, 1,329 and 1,329, within the bound of 1,350 and
-  balanced within one flop. The stage writes the new order (``build/eco/scan_chains.tsv``), which the scan shift
-  simulation follows.
-- Placement. Fill is taken out, the new cells start at what they connect to and the legalizer takes them to the
-  nearest free sites, with every released cell locked. Afterwards every filler and decap cell of the release that no
-  new cell covers is put back under its own name, and the gaps beside the new cells take new fill.
-- Routing. Only the nets that a new cell touches lose their wires and are routed again. A pin without an access
-  point moves its cell to a free site beside it if the cell is new. On a released cell its nets are routed again
-  once. Nothing else is routed again and no released cell moves, so a stop that this cannot clear ends the stage
-  with an error (DR-16).
-- Repair. Setup, hold, slew and capacitance are checked over the whole top on extracted parasitics, and repaired
-  with new cells only: released cells are marked do-not-touch, so they are neither resized nor removed. The repaired
-  cells are legalized and routed as above, and the top is extracted again.
-
-The stage saves a database after each step (``eco_1_logic``, ``eco_2_routed``, ``eco_3_repaired``, then ``eco``
-with its DEF, netlist, SPEF and GDS), and make restarts it from the step whose inputs changed.
-
-Inventory and targets
-~~~~~~~~~~~~~~~~~~~~~
-
-The inventory below was counted by the stage's cone and logic steps before its first routing run, and the targets
-were set from it then. They stand as goals in the ECO's sign-off configuration (``signoff/zrop_eco.toml``) and are
-not raised after a run. A miss is listed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-   * - counter flops and event register
-     - 33
-   * - clock gate
-     - 1
-   * - gates of the copy's synthesis in the new registers' cones (incrementer, clear and enable, decode, event)
-     - 127
-   * - read patch: decode of 0x1E and of the ID (9), a NOR and an OR a data bit (65), error mask (1)
-     - 75
-   * - leaf buffers
-     - 2
-   * - total before repair
-     - 238
-
-The synthesized cones are larger than the plan's estimate of about 110 cells for the incrementer and decode,
-because the timing-driven mapping builds the 32-bit increment as a fast adder, and the read patch needs two cells a
-bit where the plan counted one, because the flops have an inverted output only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Bound
-     - Derivation
-   * - cells added
-     - 300
-     - 238, and up to 62 for repair: a hold buffer for each of the 33 new scan links and up to 29 for the new
-       functional paths and slew
-   * - cells moved, resized, removed
-     - 0
-     - every released cell locked and do-not-touch; fill aside
-   * - nets routed again
-     - 450
-     - 294 nets touched by the new cells, and up to two for each repair cell
+The counter alone was first added as a functional ECO on release 1.1's routed top, a scripted stage that locked
+every released cell and placed and routed only new ones. Its scripts stay in the tree (``mk/flow_eco.mk``,
+``flow/scripts/eco_*.tcl``) outside the build, and run at the commit that the README names. The run record
+*Release 1.2: the counter as an ECO on the routed top* describes the stage and its results.
 
 Verification
 ------------

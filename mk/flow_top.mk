@@ -17,12 +17,12 @@ image_lefs := $(kit_lefs) build/zrop_bank/zrop_bank.lef build/zrop_ingress/zrop_
 build/zrop/reports/layout.png: $(image_defs) $(image_lefs) flow/zrop/layout_image.py
 	klayout -zz -r flow/zrop/layout_image.py -rd defs="$(image_defs)" -rd lefs="$(image_lefs)" -rd image=$@
 
-# The ECO's top marks the cells that release 1.1's top lacks.
-eco_image_defs := build/eco/eco.def build/zrop_bank/final.def build/zrop_ingress/final.def
+# Release 1.2's top, drawn the same way.
+eco_image_defs := $(eco_top)/final.def build/zrop_bank/final.def build/zrop_ingress/final.def
 
-build/eco/reports/layout.png: $(eco_image_defs) build/zrop/final.def $(image_lefs) flow/zrop/layout_image.py
+$(eco_top)/reports/layout.png: $(eco_image_defs) $(image_lefs) flow/zrop/layout_image.py
 	klayout -zz -r flow/zrop/layout_image.py -rd defs="$(eco_image_defs)" -rd lefs="$(image_lefs)" \
-		-rd start=build/zrop/final.def -rd title=zrop-eco -rd image=$@
+		-rd title=zrop-eco -rd image=$@
 
 # PARTITION PICTURES
 partition_images := $(foreach level,$(flow_partitions),build/$(level)/reports/layout.png)
@@ -32,5 +32,5 @@ $(partition_images): build/%/reports/layout.png: build/%/final.def $(kit_lefs) f
 
 .PHONY: streets-zrop images images-zrop
 streets-zrop: build/zrop/reports/streets.rpt
-images: build/zrop/reports/guides.png build/zrop/reports/layout.png build/eco/reports/layout.png $(partition_images)
+images: build/zrop/reports/guides.png build/zrop/reports/layout.png $(eco_top)/reports/layout.png $(partition_images)
 images-zrop: images

@@ -63,14 +63,14 @@ $(foreach level,$(handoff_levels),$(eval $(call handoff_level,$(level))))
 handoff: $(addprefix handoff-,$(handoff_levels))
 
 # RELEASE 1.2
-# The ECO's top gets the same views as release 1.1's, written from its own database, beside
+# The patched top gets the same views as release 1.1's, written from its own database, beside
 # the partitions' of release 1.1.
 handoff_eco := $(handoff_out)/zrop-eco
-handoff_eco_run = $(call handoff_run,zrop,$(1),$(2)) HANDOFF_DIR=$(handoff_eco) HANDOFF_SOURCE=build/eco/eco \
+handoff_eco_run = $(call handoff_run,zrop,$(1),$(2)) HANDOFF_DIR=$(handoff_eco) HANDOFF_SOURCE=$(eco_top)/final \
 	LOG_DIR=$(handoff_out)/logs/zrop-eco REPORTS_DIR=$(handoff_out)/logs/zrop-eco
 handoff_eco_files := $(subst $(handoff_out)/zrop/,$(handoff_eco)/,$(call handoff_files,zrop))
 
-$(handoff_out)/zrop-eco.hash: flow-always build/eco/eco.odb build/eco/eco.spef build/eco/eco.v build/eco/eco.gds \
+$(handoff_out)/zrop-eco.hash: flow-always $(eco_top)/final.odb $(eco_top)/final.spef $(eco_top)/final.v $(eco_top)/final.gds \
 		$(call handoff_reads,zrop) $(foreach mode,$(handoff_modes),constraints/zrop.$(mode).sdc) \
 		/opt/signoff/sdc.tcl $(flow_inputs_zrop) flow/scripts/clock_arrivals.tcl flow/scripts/handoff_timing.tcl \
 		flow/scripts/handoff_constraints.tcl flow/scripts/handoff_netlist.tcl scripts/handoff_manifest.py
@@ -79,16 +79,16 @@ $(handoff_out)/zrop-eco.hash: flow-always build/eco/eco.odb build/eco/eco.spef b
 $(handoff_eco_files) &: $(handoff_out)/zrop-eco.hash
 	rm -rf $(handoff_eco) $(handoff_out)/logs/zrop-eco
 	mkdir -p $(handoff_eco) $(handoff_out)/logs/zrop-eco
-	cp build/eco/eco.gds $(handoff_eco)/zrop.gds
-	cp build/eco/eco.v $(handoff_eco)/zrop.v
-	cp build/eco/eco.spef $(handoff_eco)/zrop.spef
+	cp $(eco_top)/final.gds $(handoff_eco)/zrop.gds
+	cp $(eco_top)/final.v $(handoff_eco)/zrop.v
+	cp $(eco_top)/final.spef $(handoff_eco)/zrop.spef
 	$(call handoff_eco_run,handoff_timing.tcl,timing_slow) FLOW_CORNERS=slow
 	$(call handoff_eco_run,handoff_timing.tcl,timing_typ) FLOW_CORNERS=typ
 	$(call handoff_eco_run,handoff_timing.tcl,timing_fast) FLOW_CORNERS=fast
 	$(call handoff_eco_run,handoff_netlist.tcl,netlist)
 	$(call handoff_eco_run,handoff_constraints.tcl,constraints_func) HANDOFF_MODE=func FLOW_CORNERS='$(handoff_corners)'
 	$(call handoff_eco_run,handoff_constraints.tcl,constraints_shift) HANDOFF_MODE=shift FLOW_CORNERS='$(handoff_corners)'
-	python3 scripts/handoff_manifest.py zrop --folder $(handoff_eco) --source build/eco/eco --partitions $(flow_partitions)
+	python3 scripts/handoff_manifest.py zrop --folder $(handoff_eco) --source $(eco_top)/final --partitions $(flow_partitions)
 
 .PHONY: handoff-eco
 handoff-eco: $(handoff_eco_files)

@@ -21,9 +21,9 @@ signoff:
 		$(MAKE) --no-print-directory --keep-going own-signoff-timing own-signoff-eco-timing; own=$$?; \
 		test $$runs -eq 0 && test $$own -eq 0
 
-# Release 1.2's ECO starts from release 1.1's routed top.
+# Release 1.2's top is laid out on release 1.1's partitions.
 signoff-build:
-	$(MAKE) --no-print-directory -j 2 final abstract eco
+	$(MAKE) --no-print-directory -j 2 final abstract eco-top
 
 signoff-runs: $(addprefix signoff-run-,$(signoff_levels))
 

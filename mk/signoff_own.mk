@@ -127,11 +127,11 @@ own-checks-all-bad:
 		own-checks-bad
 
 # RELEASE 1.2
-# The same targets judge the ECO's top. Its floorplan check reads the routed database, the ECO
-# having no placed one, and the chain table that the ECO stitched.
+# The same targets judge the patched top. Its floorplan check reads the routed database and
+# the chain table that the clock-tree stage ordered.
 own_checks_eco = $(MAKE) --no-print-directory --keep-going own_checks_top=zrop_eco
-own_checks_eco_odb := build/eco/eco.odb
-own_checks_eco_chains := build/eco/scan_chains.tsv
+own_checks_eco_odb := $(eco_top)/final.odb
+own_checks_eco_chains := $(eco_top)/scan_chains_cts.tsv
 own_checks_eco_floorplan := $(own_checks_eco_out)/floorplan_bad.log
 
 own-signoff-eco:
@@ -150,16 +150,16 @@ own-checks-eco-all-bad:
 check-floorplan-zrop_eco:
 	$(checks_openroad) scripts/check_floorplan.py zrop --odb $(own_checks_eco_odb) --chains $(own_checks_eco_chains)
 
-# Release 1.1's chain table leaves out the flops that the ECO added and stitched, so the ECO's
-# database must fail its chains with it, and nothing else.
+# Release 1.1's chain table leaves out the flops that the patch added, so the patched top must
+# fail its chains with it, and nothing else.
 check-floorplan-zrop_eco-bad:
 	@mkdir -p $(own_checks_eco_out)
 	@! $(checks_openroad) scripts/check_floorplan.py zrop --odb $(own_checks_eco_odb) --chains build/zrop/scan_chains_cts.tsv \
 		--pending /dev/null > $(own_checks_eco_floorplan) 2>&1 || \
-		{ cat $(own_checks_eco_floorplan); echo "check_floorplan.py passed the ECO with release 1.1's chains"; exit 1; }
+		{ cat $(own_checks_eco_floorplan); echo "check_floorplan.py passed the patched top with release 1.1's chains"; exit 1; }
 	@grep '^FAIL\|^PASS\|^CHECK' $(own_checks_eco_floorplan)
 	@grep -q '^FAIL  chains .*scan flops are in no chain' $(own_checks_eco_floorplan) || \
 		{ echo "check_floorplan.py did not fail the flops left out of the chains"; exit 1; }
 	@! grep '^FAIL' $(own_checks_eco_floorplan) | grep -v '^FAIL  chains ' || \
-		{ echo "check_floorplan.py failed the ECO for another reason"; exit 1; }
-	@echo "check_floorplan.py failed the ECO with release 1.1's chains, as it must"
+		{ echo "check_floorplan.py failed the patched top for another reason"; exit 1; }
+	@echo "check_floorplan.py failed the patched top with release 1.1's chains, as it must"

@@ -23,7 +23,7 @@ class Failed(Exception):
 # The ECO's top is release 1.1's top module changed on its routed database, so it keeps the
 # module, the constraints and the partitions. It has a routed stage only.
 ECO_TOP = "zrop_eco"
-ECO_DATABASE = Path("build/eco/eco.odb")
+ECO_DATABASE = Path("build/eco-top/build/zrop/final.odb")
 ECO_SIGNOFF_RUN = Path("build/signoff/zrop-eco-final")
 
 

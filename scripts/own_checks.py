@@ -15,7 +15,7 @@ RAILS = ("VDD", "VSS")
 TOOL_SECONDS = 900
 # Release 1.2's top, on release 1.1's partitions.
 ECO_TOP = "zrop_eco"
-ECO_DATABASE = Path("build/eco/eco.odb")
+ECO_DATABASE = Path("build/eco-top/build/zrop/final.odb")
 ECO_REPORT = Path("build/signoff/zrop-eco-final/report.json")
 
 

@@ -14,8 +14,7 @@ CLOCKS = ("clk_core", "clk_ring")
 SRAM = "fakeregfile_128x64"
 SRAM_MODEL = Path("rtl/sim/fakeregfile_128x64.sv")
 BENCH = Path("tests/scan_shift_tb.sv")
-ECO_NETLIST = Path("build/eco/eco.v")
-ECO_CHAINS = "build/eco/scan_chains.tsv"
+ECO_CHAINS = "build/eco-top/build/zrop/scan_chains_cts.tsv"
 SIMULATION_SECONDS = 3600
 
 
@@ -25,8 +24,6 @@ Failed = flat.Failed
 # DATABASES AND NETLISTS
 def write_netlist(level, stage, folder):
     source = flat.database(level, stage)
-    if level == flat.ECO_TOP:
-        return eco_netlist(source)
     if not source.is_file():
         raise Failed(f"database {source} is missing")
     output = folder / f"{level}.v"
@@ -37,16 +34,6 @@ def write_netlist(level, stage, folder):
         raise Failed(f"openroad wrote no netlist from {source}")
     print(f"netlist  {level} from {source}")
     return output
-
-
-def eco_netlist(source):
-    """The netlist that the ECO stage writes beside its database, without fill and taps."""
-    if not ECO_NETLIST.is_file():
-        raise Failed(f"netlist {ECO_NETLIST} is missing; the ECO stage writes it")
-    if source.is_file() and ECO_NETLIST.stat().st_mtime < source.stat().st_mtime:
-        raise Failed(f"{ECO_NETLIST} is older than {source}; run the ECO stage again")
-    print(f"netlist  {flat.ECO_TOP} from {ECO_NETLIST}")
-    return ECO_NETLIST
 
 
 def read_chains(path):
@@ -79,7 +66,7 @@ def read_chains(path):
 
 def chain_file(level, stage):
     """The chain table that the level's database at this stage follows: the clock-tree
-    stage orders every level's chains again by clock leaf, and the ECO stitches its new flops in."""
+    stage orders every level's chains again by clock leaf."""
     if level == flat.ECO_TOP:
         return ECO_CHAINS
     if stage == "final":
