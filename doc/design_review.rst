@@ -36,11 +36,14 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
        second time. A ring reset shorter than a ring cycle leaves a stale ack in the ring's synchronizer, so the
        next request receives the previous answer.
      - high
-     - A req that is already high when the core leaves reset is answered with the error flag and not executed.
-       The ring-side ack synchronizer has no reset, so the first request after a ring reset waits for the real
-       ack to fall.
+     - A req that is high at the end of the core side's quiet time after a reset is answered with the error flag
+       and not executed. From release 1.2 that time follows every core reset, and the ring node takes requests
+       only once the core has been ready for five ring cycles, so that a request the node took at the start of a
+       reset, before it saw the reset, is refused too (release 1.1 executed it after a short reset). The ring-side
+       ack synchronizer has no reset, so the first request after a ring reset waits for the real ack to fall.
      - Murphi model of the tile protocol and the ring crossing with both resets (passing). Bench runs with a ring
-       write in flight at each reset, checking the register and the response (passing).
+       write in flight at each reset, checking the register and the response, and on release 1.2's copy writes at
+       the first three ring edges of core resets of one to six core edges (passing).
    * - DR-3
      - The drain token overtakes the last hit of the tile. Port 3 has its last hit (opcode 1) accepted at edge 100
        while the window is empty, the drain starts at 101, and the hit reaches its bank behind the token. It is
@@ -122,10 +125,12 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
    * - R2-3
      - A force-close write that arrives late closes the next tile.
      - high
-     - Fixed. The ``FORCE_CLOSE`` write carries the tag of the tile to close. It is ignored unless that tag is
-       current and the tile is still open for hits, with some port not yet ended.
-     - ``tags`` run: force-close writes with a wrong tag, for the previous tile and after every port has ended,
-       each checked in ``STATUS``. Passing.
+     - Fixed. The ``FORCE_CLOSE`` write carries the number of the tile to close, 32 bits from release 1.2 (the
+       two-bit tag of release 1.1 let a write four tiles late close the tile under way). It is ignored unless that
+       tile is current and still open for hits, with some port not yet ended.
+     - ``tags`` run: force-close writes with a wrong number, for the previous tile, after every port has ended and
+       four tiles late with the same tag current, each checked in ``STATUS`` and the readout. Passing on release
+       1.2's copy (``zrop-eco`` bench).
    * - R2-4
      - A core reset drops ``readout_valid`` asynchronously, inside the consumer's setup window. ``ring_out_valid``
        has the same fault on a ring reset.

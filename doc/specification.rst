@@ -1206,11 +1206,14 @@ runs, and the changes are checked inside them.
 - The readout backpressure run counts the stall edges at the ports itself and compares ``READOUT_STALLS`` with that
   count once the readout has finished. Both reset runs check that a core reset clears it and a ring reset keeps it,
   and the ring run reads ``ID`` and 0x1E without the error flag.
-- The core reset run sends a ``TILE_TAG`` write to each of the first three ring edges after ``rst_core_n`` falls,
-  for reset pulses of one to six core edges at several phases between the clocks, and requires the error flag and
-  ``TILE_TAG`` at 0 afterwards. It also checks both ends of the refusal window.
-- The force-close run lets a ``FORCE_CLOSE`` for a tile arrive four tiles late, while a tile with the same tag
-  accumulates, and requires ``STATUS`` unchanged and every hit of that tile in its readout.
+- The ring reset run sends a ``TILE_TAG`` write to each of the first three ring edges after ``rst_core_n`` falls,
+  for reset pulses of one to six core edges at four phases of the ring clock (72 cases), and requires the error
+  flag and ``TILE_TAG`` at 0 afterwards. Every write that crosses a core reset is read back.
+- The core reset run checks the window's end: requests up to the fifth ring edge after the ports open are refused
+  at once, and one at the seventh is executed.
+- The tags run lets a ``FORCE_CLOSE`` for a tile arrive four tiles late, while a tile with the same tag
+  accumulates, and requires ``STATUS`` unchanged and every hit of that tile in its readout. Every run reads the
+  tile number at 0x03 with the counters.
 
 In the RTL the counter is a fourteenth counter of ``zrop_regs``, with its own clock gate and an event register
 (``readout_stall_q``) that registers ``readout_valid & ~readout_ready``. It is read, cleared by a write, reset with
