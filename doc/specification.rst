@@ -551,8 +551,8 @@ ended, and never executes it, by a quiet time after every core reset.
 - The latest such take comes 1.2 ns plus three ring periods after the pin falls, and its req rises one ring period
   later. With the core side's two synchronizer flops and one more for a late capture, that req is visible in the
   core within 5.9 ns plus four ring periods of the fall, 21.9 ns at 250 MHz.
-- The core side leaves reset at the seventh core edge after the pin rises at the earliest (the sixth core edge
-  after the fall), and its quiet time ends 17 edges later, 28.2 ns after the fall at the shortest. A req high then
+- The core side leaves reset at the seventh core edge at which the pin is sampled high, the eighth core edge after
+  the fall at the earliest, and its quiet time ends 17 edges later, 28.2 ns after the fall at the shortest. A req high then
   is answered with the error flag.
 - A new request is taken at the sixth ring edge after the core leaves reset at the earliest, so its req rises six
   ring periods after that and is visible two core edges later. With the quiet time's 17 edges (20.0 ns) before it,
@@ -1281,14 +1281,18 @@ every one with the expected message.
        ``FORCE_CLOSE`` write, so each is explored from a start state of its own with the other idle.
      - Tile: two ports with lanes two deep, one window entry a port, one bank behind a station two deep, one hit
        a port a tile, stale tags, a force-close and a core reset at any time. Ring: two request numbers, three or
-       four core edges a ring edge, both resets asserted and released at any time.
+       four core edges a ring edge, both resets asserted and released at any time, the core reset's pin with its
+       delays to ``core_rst_n`` as the RTL has them, and a synchronizer that may capture one edge late.
      - The readout holds exactly the hits accepted in the tile, and no hit reaches the bank behind the drain
-       token. No request is executed twice, an answer without the error flag belongs to a request executed once
-       and carries its own result, the request word is still while the core captures it, and the response word
-       has been still for a ring period when the ring captures it. Every tile closes and the ring node returns to
+       token. No request is executed twice, a request taken after ``rst_core_n`` fell and before the refusal
+       ended is never executed, a request taken with the core ready is not refused as stale, an answer without
+       the error flag belongs to a request executed once and carries its own result, the request word is still
+       while the core captures it, and the response word has been still for a ring period when the ring captures
+       it. Every tile closes and the ring node returns to
        idle.
 
-The results below come from ``make model`` on 22 December 2026, with Debian's rumur 2025.02.02 on two threads.
+The results below come from ``make model`` on 24 December 2026 (``tile_ring`` as it models release 1.2's crossing),
+with Debian's rumur 2025.02.02 on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -1302,15 +1306,15 @@ The results below come from ``make model`` on 22 December 2026, with Debian's ru
    * - ``bank_pipeline``
      - 1,211,758
      - 2,786,692
-     - 48 s
+     - 50 s
      - no error
      - 5 of 5
    * - ``tile_ring``
-     - 115,482
-     - 367,171
-     - under 1 s
+     - 6,107,096
+     - 20,408,827
+     - 76 s
      - no error
-     - 4 of 4
+     - 7 of 7
 
 .. list-table::
    :header-rows: 1
@@ -1339,12 +1343,21 @@ The results below come from ``make model`` on 22 December 2026, with Debian's ru
    * - drain once every port has ended, without waiting for the lanes and the window (DR-3)
      - ``tile_ring``
      - readout does not hold exactly the tile's accepted hits
-   * - 5 quiet cycles after a core reset instead of 8
+   * - 3 quiet cycles after a core reset, stale checks off
      - ``tile_ring``
      - response word changed less than a ring period before capture
-   * - a req still high after a core reset is executed (DR-2)
+   * - a req still high after a core reset is executed (DR-2), the new invariant off
      - ``tile_ring``
      - request executed twice
+   * - no history flops in the ring node (release 1.1)
+     - ``tile_ring``
+     - request taken with the core ready refused as stale
+   * - the first look after a reset goes idle when req is low (release 1.1)
+     - ``tile_ring``
+     - a request taken in a core reset is never executed
+   * - 8 quiet cycles instead of 16 (release 1.1)
+     - ``tile_ring``
+     - a request taken in a core reset is never executed
 
 Findings
 ~~~~~~~~
@@ -1352,9 +1365,17 @@ Findings
 The models confirmed DR-2, DR-3 and DR-4 of *Saltation-ZROP design review*: each fix is needed, and the faults
 above that undo them are caught. Writing them also settled the following.
 
-- After a core reset the core keeps ack low for 8 core cycles (9.4 ns, over two ring periods) before its first
-  look at req. The ack synchronizer in the ring domain has no reset, so it can still show an ack from before the
-  reset. With 5 cycles the ring side can miss the fall of ack and capture a response word that has just changed.
+- After a core reset the core keeps ack low for 16 core cycles before it looks at req. The ack synchronizer in the
+  ring domain has no reset, so it can still show an ack from before the reset. With 3 cycles or fewer the ring side
+  can miss the fall of ack and capture a response word that has just changed.
+- Release 1.1's crossing, without the ring node's history flops and with one look at req right after the reset,
+  executes a request taken at the start of a short core reset (15,625 states). In the model 10 to 19 quiet cycles
+  pass, 9 execute such a request and 20 refuse a new one. The model covers ring periods of three to four core
+  periods (3.5 to 4.7 ns) only, so the third history flop, which matters below three, and the wider range that
+  Register ring and crossing derives are not checked there.
+- The node stays in reset for two ring edges after req falls in the model, as in the RTL. With one, and a
+  synchronizer that captures late, a req pulse shorter than a ring period left a late ack that the next request
+  took as its own.
 - The write register (E10) need not be in the in-flight set. A hit that issues at the edge at which its sample is
   written reads the SRAM one edge later and sees the new word. The bank model with the write register left out
   passed (886,864 states in 37 s, a separate run on the same day). We keep it in the set, which costs a repeated
@@ -1372,9 +1393,10 @@ What the models leave out does not change these properties at their size.
   coalescer, crossbar or stations in front.
 - ``tile_ring`` has two ports instead of four and one bank. Its ends travel as markers in the lanes. The RTL
   replaces them by an equivalent wait: an ended port takes nothing more, so once its skid buffer and E1 are empty,
-  every hit it sent has passed E2. A register access carries only its request number, and a core reset lasts at
-  least 2 core edges instead of 5. The coalescer's merge timing is reduced to one merge flag.
+  every hit it sent has passed E2. A register access carries only its request number, and the tile half resets
+  the core at once, without a clock. The coalescer's merge timing is reduced to one merge flag.
 
 Each counterexample became a bench case. The ``core_reset`` run sweeps a core reset across a ring write in
-flight (DR-2), the ``hazards`` run ends a port with its last hit after the others have ended (DR-3), and the
-``bank`` run sends a third hit to a sample in the cycle its queued second hit issues (DR-4).
+flight (DR-2), the ``hazards`` run ends a port with its last hit after the others have ended (DR-3), the
+``bank`` run sends a third hit to a sample in the cycle its queued second hit issues (DR-4), and on release 1.2's
+copy the ``ring_reset`` run sends writes at the first ring edges of short core resets.

@@ -3,9 +3,11 @@ const
   LANE_DEPTH: 2;
   STATION_DEPTH: 2;
   IDS: 2;
-  CORE_RESET_EDGES: 2;  -- core edges that the crossing's reset lasts at least (five in the RTL)
-  RING_RESET_EDGES: 1;  -- ring edges that the node stays in reset after req falls
-  QUIET_EDGES: 8;       -- core edges that ack stays low before a stale req is refused
+  CORE_FALL_EDGES: 2;     -- core edges from the pin's fall to core_rst_n low
+  CORE_RELEASE_EDGES: 7;  -- core edges from the pin sampled high to core_rst_n high
+  RING_RESET_EDGES: 2;    -- ring edges that the node stays in reset after req falls
+  READY_HISTORY: 3;       -- ring flops behind the core-ready synchronizer
+  QUIET_EDGES: 16;        -- core edges that ack stays low before a stale req is refused
 
 type
   half_t: enum { TILE_HALF, RING_HALF };
@@ -18,6 +20,8 @@ type
   node_t: enum { NODE_IDLE, NODE_HOLD, NODE_REQ };
   side_t: enum { SIDE_FIRST, SIDE_QUIET, SIDE_IDLE, SIDE_CAPTURE, SIDE_ACCESS, SIDE_ACK };
   request_t: enum { FREE, OUTSTANDING, ABANDONED };
+  taken_t: enum { NOT_TAKEN, TAKEN_READY, TAKEN_IN_RESET, TAKEN_BEFORE_RESET };
+  refusal_t: enum { REFUSAL_OVER, REFUSAL_PENDING, REFUSAL_SAMPLED, REFUSAL_ON };
 
   lane_t: record
     count: 0..LANE_DEPTH;
@@ -65,10 +69,17 @@ var
   bank_written: port_set_t;
   accepted: port_set_t;                   -- checker: hit accepted in this tile
 
-  -- CLOCKS
+  -- CLOCKS AND RESETS
   core_edges: 0..4;                       -- core edges since the last ring edge
-  core_reset_edges: 0..CORE_RESET_EDGES;
+  core_pin_low: boolean;                  -- rst_core_n
+  core_fall_edges: 0..CORE_FALL_EDGES;
+  core_release_edges: 0..CORE_RELEASE_EDGES;
   ring_reset_edges: 0..RING_RESET_EDGES;
+
+  -- changed at the other clock's last edge, so a synchronizer may take it an edge late
+  req_fresh: boolean;
+  ack_fresh: boolean;
+  core_reset_fresh: boolean;
 
   -- RING SIDE OF THE CROSSING
   node: node_t;
@@ -77,6 +88,7 @@ var
   req_word: id_t;                         -- request words, loaded when the node takes a request
   ack_sync: array [1..2] of boolean;
   core_reset_sync: array [1..2] of boolean;
+  core_reset_history: array [1..READY_HISTORY] of boolean;
 
   -- CORE SIDE OF THE CROSSING
   req_sync: array [1..2] of boolean;
@@ -93,6 +105,8 @@ var
   next_id: id_t;
   request: array [id_t] of request_t;
   executed: array [id_t] of 0..2;
+  taken: array [id_t] of taken_t;         -- checker: when the node took the request
+  refusal: refusal_t;                     -- checker: the node's refusal for the last core reset
 
 -- HELPERS
 
@@ -163,6 +177,7 @@ begin
   end;
   request[i] := FREE;
   executed[i] := 0;
+  taken[i] := NOT_TAKEN;
 end;
 
 procedure execute(i: id_t);
@@ -223,9 +238,14 @@ begin
   half := h;
   core_reset := true;
   ring_reset := h = RING_HALF;
-  core_reset_edges := 0;
+  core_pin_low := true;
+  core_fall_edges := CORE_FALL_EDGES;
+  core_release_edges := 0;
   ring_reset_edges := 0;
   core_edges := 0;
+  req_fresh := false;
+  ack_fresh := false;
+  core_reset_fresh := false;
   clear_core();
   node := NODE_IDLE;
   undefine node_id;
@@ -237,13 +257,18 @@ begin
     req_sync[s] := false;
     undefine req_seen[s];
   end;
+  for s: 1..READY_HISTORY do
+    core_reset_history[s] := true;
+  end;
   undefine response;
   response_new := false;
   next_id := 0;
   for i: id_t do
     request[i] := FREE;
     executed[i] := 0;
+    taken[i] := NOT_TAKEN;
   end;
+  refusal := REFUSAL_ON;
 end;
 
 -- The two halves share only the core reset and the FORCE_CLOSE write, so each
@@ -421,21 +446,46 @@ end;
 
 -- RESETS
 
+-- The tile half has no clock, so its core reset acts at once.
 rule "core reset asserted"
-  !core_reset
+  half = TILE_HALF & !core_reset
 ==>
 begin
   core_reset := true;
-  core_reset_edges := 0;
   clear_core();
 end;
 
 rule "core reset released"
-  core_reset & (half = RING_HALF -> core_reset_edges = CORE_RESET_EDGES)
+  half = TILE_HALF & core_reset
 ==>
 begin
   core_reset := false;
-  undefine core_reset_edges;
+end;
+
+-- The pin must stay low for a core edge. After a pulse that has already put a
+-- low into the pipe, core_rst_n falls at the next core edge whatever the pin does.
+rule "core reset pin falls"
+  half = RING_HALF & !core_pin_low
+==>
+begin
+  core_pin_low := true;
+  if core_fall_edges = CORE_FALL_EDGES then
+    core_fall_edges := 0;
+  end;
+  core_release_edges := 0;
+  refusal := REFUSAL_PENDING;
+  for i: id_t do
+    if taken[i] = TAKEN_READY then
+      taken[i] := TAKEN_BEFORE_RESET;
+    end;
+  end;
+end;
+
+rule "core reset pin rises"
+  half = RING_HALF & core_pin_low & core_fall_edges > 0
+==>
+begin
+  core_pin_low := false;
 end;
 
 rule "ring reset asserted"
@@ -470,6 +520,7 @@ begin
     if request[i] = ABANDONED & !alive(i) then
       request[i] := FREE;
       executed[i] := 0;
+      taken[i] := NOT_TAKEN;
     end;
   end;
 end;
@@ -478,23 +529,49 @@ end;
 
 -- Three or four core edges fall between two ring edges (1.176 ns against 4.0 ns).
 -- arrive: a request for this node comes in with the edge
-ruleset arrive: boolean do
+-- ack_late, ready_late: a synchronizer's first flop keeps its old value
+ruleset arrive: boolean; ack_late: boolean; ready_late: boolean do
   rule "ring edge"
-    half = RING_HALF & core_edges >= 3 & (arrive -> (request[next_id] = FREE & !ring_reset))
+    half = RING_HALF & core_edges >= 3
+    & (arrive -> (request[next_id] = FREE & !ring_reset))
+    & (ack_late -> ack_fresh) & (ready_late -> core_reset_fresh)
   ==>
   var
     ack_high: boolean;
     core_in_reset: boolean;
+    req_before: boolean;
   begin
     core_edges := 0;
+    req_before := req;
     ack_high := ack_sync[2];
-    core_in_reset := core_reset_sync[2];
+    core_in_reset := core_reset_sync[2] | exists s: 1..READY_HISTORY do core_reset_history[s] endexists;
 
-    -- synchronizers, no reset
+    -- The refusal for a core reset starts once a sample taken after the pin fell
+    -- reaches the second flop, and ends at the first edge at which the node
+    -- would take a request again.
+    if refusal = REFUSAL_ON & !core_in_reset then
+      refusal := REFUSAL_OVER;
+    elsif refusal = REFUSAL_SAMPLED then
+      refusal := REFUSAL_ON;
+    elsif refusal = REFUSAL_PENDING & !ready_late & core_reset then
+      refusal := REFUSAL_SAMPLED;
+    end;
+
+    -- synchronizers and history, no reset
+    for s := READY_HISTORY to 2 by -1 do
+      core_reset_history[s] := core_reset_history[s - 1];
+    end;
+    core_reset_history[1] := core_reset_sync[2];
     ack_sync[2] := ack_sync[1];
-    ack_sync[1] := ack;
+    if !ack_late then
+      ack_sync[1] := ack;
+    end;
     core_reset_sync[2] := core_reset_sync[1];
-    core_reset_sync[1] := core_reset;
+    if !ready_late then
+      core_reset_sync[1] := core_reset;
+    end;
+    ack_fresh := false;
+    core_reset_fresh := false;
 
     if ring_reset then
       if ring_reset_edges < RING_RESET_EDGES then
@@ -527,96 +604,121 @@ ruleset arrive: boolean do
           node := NODE_HOLD;
           node_id := next_id;
           req_word := next_id;
+          if refusal = REFUSAL_OVER then
+            taken[next_id] := TAKEN_READY;
+          else
+            taken[next_id] := TAKEN_IN_RESET;
+          end;
         end;
         next_id := (next_id + 1) % IDS;
       end;
     end;
     response_new := false;
+    req_fresh := req != req_before;
   end;
 end;
 
-rule "core edge"
-  half = RING_HALF & core_edges < 4
-==>
-var
-  req_high: boolean;
-  req_high_word: id_t;
-begin
-  core_edges := core_edges + 1;
-  req_high := req_sync[2];
-  if req_high then
-    req_high_word := req_seen[2];
-  end;
-
-  -- synchronizer, no reset
-  req_sync[2] := req_sync[1];
-  if req_sync[1] then
-    req_seen[2] := req_seen[1];
-  else
-    undefine req_seen[2];
-  end;
-  req_sync[1] := req;
-  if req then
-    req_seen[1] := req_word;
-  else
-    undefine req_seen[1];
-  end;
-
-  -- A req seen high in the first cycle after a core reset is refused, after
-  -- ack has stayed low for QUIET_EDGES so that the ring side sees it fall.
-  -- An access takes three edges: capture the words, execute, raise ack.
-  if core_reset then
-    if core_reset_edges < CORE_RESET_EDGES then
-      core_reset_edges := core_reset_edges + 1;
+-- core_rst_n falls at the second core edge after the pin and rises at the
+-- seventh at which the pin is sampled high. The core logic sees it an edge later.
+ruleset req_late: boolean do
+  rule "core edge"
+    half = RING_HALF & core_edges < 4 & (req_late -> req_fresh)
+  ==>
+  var
+    req_high: boolean;
+    req_high_word: id_t;
+    in_reset: boolean;
+    ack_before: boolean;
+  begin
+    core_edges := core_edges + 1;
+    in_reset := core_reset;
+    ack_before := ack;
+    req_high := req_sync[2];
+    if req_high then
+      req_high_word := req_seen[2];
     end;
-  else
-    switch side
-    case SIDE_FIRST:
-      if req_high then
+
+    -- synchronizer, no reset
+    req_sync[2] := req_sync[1];
+    if req_sync[1] then
+      req_seen[2] := req_seen[1];
+    else
+      undefine req_seen[2];
+    end;
+    if !req_late then
+      req_sync[1] := req;
+      if req then
+        req_seen[1] := req_word;
+      else
+        undefine req_seen[1];
+      end;
+    end;
+    req_fresh := false;
+
+    -- reset synchronizer and pipe
+    if core_fall_edges < CORE_FALL_EDGES then
+      core_fall_edges := core_fall_edges + 1;
+    end;
+    if !core_pin_low & core_release_edges < CORE_RELEASE_EDGES then
+      core_release_edges := core_release_edges + 1;
+    end;
+    core_reset := core_release_edges < CORE_RELEASE_EDGES
+                & (in_reset | core_fall_edges = CORE_FALL_EDGES);
+    core_reset_fresh := core_reset != in_reset;
+
+    -- After every reset ack stays low for QUIET_EDGES, so that the ring side
+    -- sees it fall and the req of a request taken around the reset is up. A req
+    -- high at the end is refused. An access takes three edges: capture the
+    -- words, execute, raise ack.
+    if in_reset then
+      clear_core();
+    else
+      switch side
+      case SIDE_FIRST:
         side := SIDE_QUIET;
         quiet := QUIET_EDGES - 1;
-      else
-        side := SIDE_IDLE;
-      end;
-    case SIDE_QUIET:
-      if quiet > 0 then
-        quiet := quiet - 1;
-      else
-        undefine quiet;
-        if req_high then
-          response.id := req_word;
-          response.failed := true;
-          response_new := true;
-          ack := true;
-          side := SIDE_ACK;
+      case SIDE_QUIET:
+        if quiet > 0 then
+          quiet := quiet - 1;
         else
+          undefine quiet;
+          if req_high then
+            assert taken[req_word] != TAKEN_READY "request taken with the core ready refused as stale";
+            response.id := req_word;
+            response.failed := true;
+            response_new := true;
+            ack := true;
+            side := SIDE_ACK;
+          else
+            side := SIDE_IDLE;
+          end;
+        end;
+      case SIDE_IDLE:
+        if req_high then
+          seen_word := req_high_word;
+          side := SIDE_CAPTURE;
+        end;
+      case SIDE_CAPTURE:
+        assert req_word = seen_word "request word changed under the core's capture";
+        access_word := req_word;
+        undefine seen_word;
+        side := SIDE_ACCESS;
+      case SIDE_ACCESS:
+        execute(access_word);
+        response.id := access_word;
+        response.failed := false;
+        response_new := true;
+        ack := true;
+        undefine access_word;
+        side := SIDE_ACK;
+      case SIDE_ACK:
+        if !req_high then
+          ack := false;
           side := SIDE_IDLE;
         end;
       end;
-    case SIDE_IDLE:
-      if req_high then
-        seen_word := req_high_word;
-        side := SIDE_CAPTURE;
-      end;
-    case SIDE_CAPTURE:
-      assert req_word = seen_word "request word changed under the core's capture";
-      access_word := req_word;
-      undefine seen_word;
-      side := SIDE_ACCESS;
-    case SIDE_ACCESS:
-      execute(access_word);
-      response.id := access_word;
-      response.failed := false;
-      response_new := true;
-      ack := true;
-      undefine access_word;
-      side := SIDE_ACK;
-    case SIDE_ACK:
-      if !req_high then
-        ack := false;
-        side := SIDE_IDLE;
-      end;
     end;
+    ack_fresh := ack != ack_before;
   end;
 end;
 
@@ -625,6 +727,11 @@ end;
 invariant "hits stay in their tile"
   forall p: port_t do
     (window[p] | bank_pending[p] | bank_written[p]) -> accepted[p]
+  endforall;
+
+invariant "a request taken in a core reset is never executed"
+  forall i: id_t do
+    taken[i] = TAKEN_IN_RESET -> executed[i] = 0
   endforall;
 
 liveness "a tile closes"
