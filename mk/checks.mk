@@ -88,4 +88,4 @@ ci:
 	$(MAKE) --no-print-directory --keep-going -j $(checks_jobs) ci-steps
 
 ci-steps: signoff-only early placed-zrop_bank check-floorplan-zrop_bank check-floorplan-bad \
-	latency latency-bad reset-x reset-x-bad reset-edge reset-edge-bad
+	latency latency-bad reset-x reset-x-bad reset-edge reset-edge-bad throughput throughput-bad

@@ -1,5 +1,5 @@
 # SUSTAINED THROUGHPUT
-# Hits a cycle at the ports for streams with and without repeated samples. Not part of ci.
+# Hits a cycle at the ports for streams with and without repeated samples.
 
 THROUGHPUT_DIR := build/own/throughput
 THROUGHPUT_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \

@@ -143,7 +143,8 @@ lock, design, bench, mutants and coverage checks and `signoff run --early` (on t
 synthesized netlists of the ingress and the top). It takes the bank partition through the flow to detailed
 placement, runs sign-off's placement, macro and grid checks on it, and holds it to the floorplan and scan targets
 with `scripts/check_floorplan.py`, which must also fail a bad floorplan. It also runs the own latency,
-four-state reset and reset-edge simulations with their bad cases.
+four-state reset, reset-edge and throughput simulations with their bad cases. For release 1.2 it runs sign-off's
+lock, design, bench, mutants and coverage checks of `zrop-eco` on the patched copy of the sources.
 
 ## Other targets
 
@@ -155,9 +156,11 @@ four-state reset and reset-edge simulations with their bad cases.
 | `make latency`, `make reset-x`, `make reset-edge` | own simulations: uncontended latency, four-state reset state, reset assertion at a clock edge; each has a `-bad` target that must fail |
 | `make place`, `make final`, `make abstract` | the flow through placement, to GDS, and the partitions' abstracts |
 | `make handoff` | each level's views for use outside the project, from its routed database, in `build/handoff/LEVEL/` with a manifest |
-| `make eco`, `make eco-src` | release 1.2: the patched copy of the sources under `build/eco/src`, and the ECO on release 1.1's routed top |
-| `make signoff` | rebuilds every level to GDS and the ECO, runs `signoff` on each and the own scripts on both tops; takes hours, outside CI |
-| `make own-signoff-eco`, `make own-checks-eco-all-bad` | the same own checks on the ECO's top |
+| `make eco-src`, `make synth-eco`, `make eco-top` | release 1.2: the patched copy of the sources under `build/eco/src`, its top's synthesis, and that top laid out on release 1.1's partitions in `build/eco-top` |
+| `make eco` | the first method of release 1.2, a functional ECO on release 1.1's routed top; outside the build, and runs at commit 85b413a |
+| `make throughput`, `make throughput-bad` | own simulation: hits a cycle for 86 streams with and without repeated samples; the bad case holds repeats at distance 4 inside the rule and must fail |
+| `make signoff` | rebuilds release 1.1's levels and release 1.2's top to GDS, runs `signoff` on all four configurations and the own scripts on both tops; takes hours, outside CI |
+| `make own-signoff-eco`, `make own-checks-eco-all-bad` | the same own checks on release 1.2's top |
 | `make own-signoff`, `make own-checks-all-bad` | the own scan shift, flat timing, insertion-delay, target and top floorplan checks, and their bad cases |
 | `make port-budgets` | each partition port group's time used on each side in flat timing, against its budget, as the table in `doc/port_budgets_flat.rst` |
 | `make cell-breakdown`, `make worst-paths` | the routed cells counted flat by class; the three worst setup and hold paths of each level's last sign-off run |
