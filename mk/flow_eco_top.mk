@@ -28,6 +28,7 @@ $(eco_top_space)/design.json: $(eco_src)/design.json
 	mkdir -p $(eco_top) build/flow-scratch
 	for link in $(eco_top_sources); do ln -sfn $(CURDIR)/$$link $(eco_top_space)/$$link || exit 1; done
 	for link in $(eco_top_builds); do ln -sfn ../../$$link $(eco_top_space)/build/$$link || exit 1; done
+	ln -sfn ../../zrop $(eco_top_space)/build/zrop-release
 	ln -sfn ../eco/src/design.json $@
 
 # SYNTHESIS
@@ -57,12 +58,13 @@ $(eco_top)/4_1_scan.hash: flow-always $(eco_top)/3_pdn.odb $(eco_top_inputs) flo
 $(eco_top)/4_1_scan.odb: $(eco_top)/4_1_scan.hash
 	$(call eco_top_run,scan_swap.tcl,4_1_scan)
 
+# The pins keep release 1.1's places, which the chip's floorplan holds.
 $(eco_top)/4_2_gpl.hash: flow-always $(eco_top)/4_1_scan.odb $(eco_top)/1_synth.sdc $(eco_top_inputs) \
-		flow/scripts/global_place.tcl flow/scripts/pins_zrop.tcl
+		flow/scripts/global_place_frozen_pins.tcl build/zrop/final.odb
 	$(call flow_hash)
 
 $(eco_top)/4_2_gpl.odb: $(eco_top)/4_2_gpl.hash
-	$(call eco_top_run,global_place.tcl,4_2_gpl)
+	$(call eco_top_run,global_place_frozen_pins.tcl,4_2_gpl) FLOW_FROZEN_PINS=build/zrop-release/final.odb
 
 $(eco_top)/4_3_stitch.hash: flow-always $(eco_top)/4_2_gpl.odb $(eco_top)/1_synth.sdc $(eco_top_inputs) \
 		flow/scripts/scan_stitch.tcl
