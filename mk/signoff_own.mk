@@ -14,7 +14,7 @@ own_checks_cpus ?= 8-11
 own_checks_run = taskset -c $(own_checks_cpus)
 
 .PHONY: own-signoff own-signoff-sim own-signoff-timing own-checks-all-bad scan-shift scan-shift-bad flat-timing flat-timing-bad insertion-report \
-	insertion-report-bad own-checks own-checks-bad own-signoff-eco own-signoff-eco-sim own-signoff-eco-timing \
+	insertion-report-bad own-checks own-checks-bad own-signoff-eco own-signoff-eco-sim own-signoff-eco-timing own-sim-eco \
 	own-checks-eco-all-bad check-floorplan-zrop_eco check-floorplan-zrop_eco-bad
 
 # SCAN SHIFT
@@ -137,8 +137,14 @@ own_checks_eco_floorplan := $(own_checks_eco_out)/floorplan_bad.log
 own-signoff-eco:
 	$(MAKE) --no-print-directory --keep-going own-signoff-eco-sim own-signoff-eco-timing
 
-own-signoff-eco-sim:
+own-signoff-eco-sim: own-sim-eco
 	$(own_checks_eco) scan-shift-zrop_eco check-floorplan-zrop_eco
+
+# The latency and four-state reset simulations of the patched copy's RTL.
+own-sim-eco: $(eco_src)/design.json
+	$(MAKE) --no-print-directory --keep-going latency reset-x OWN_DIR=build/own-eco \
+		SRAM_MODEL=$(eco_src)/rtl/sim/fakeregfile_128x64.sv \
+		RTL_FILES="$(eco_src)/rtl/zrop_pkg.sv $$(ls $(eco_src)/rtl/*.sv | grep -v zrop_pkg | sort | tr '\n' ' ')"
 
 own-signoff-eco-timing:
 	$(own_checks_eco) flat-timing insertion-report own-checks
