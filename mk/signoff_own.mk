@@ -156,16 +156,16 @@ own-checks-eco-all-bad:
 check-floorplan-zrop_eco:
 	$(checks_openroad) scripts/check_floorplan.py zrop --odb $(own_checks_eco_odb) --chains $(own_checks_eco_chains)
 
-# Release 1.1's chain table leaves out the flops that the patch added, so the patched top must
-# fail its chains with it, and nothing else.
+# Release 1.1's chain table names flops and an order that the patched top, placed and stitched
+# again, does not have, so the top must fail its chains with it, and nothing else.
 check-floorplan-zrop_eco-bad:
 	@mkdir -p $(own_checks_eco_out)
 	@! $(checks_openroad) scripts/check_floorplan.py zrop --odb $(own_checks_eco_odb) --chains build/zrop/scan_chains_cts.tsv \
 		--pending /dev/null > $(own_checks_eco_floorplan) 2>&1 || \
 		{ cat $(own_checks_eco_floorplan); echo "check_floorplan.py passed the patched top with release 1.1's chains"; exit 1; }
 	@grep '^FAIL\|^PASS\|^CHECK' $(own_checks_eco_floorplan)
-	@grep -q '^FAIL  chains .*scan flops are in no chain' $(own_checks_eco_floorplan) || \
-		{ echo "check_floorplan.py did not fail the flops left out of the chains"; exit 1; }
+	@grep -q '^FAIL  chains ' $(own_checks_eco_floorplan) || \
+		{ echo "check_floorplan.py did not fail release 1.1's chains"; exit 1; }
 	@! grep '^FAIL' $(own_checks_eco_floorplan) | grep -v '^FAIL  chains ' || \
 		{ echo "check_floorplan.py failed the patched top for another reason"; exit 1; }
 	@echo "check_floorplan.py failed the patched top with release 1.1's chains, as it must"
