@@ -200,8 +200,9 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - The model and the testbench go into the ``eco/`` patch series with the RTL, the copy's model writes the
        copy's cases, and the copy's design file gives every run ``+cases=`` at them. The counter is checked inside
        existing runs, the bench counting stall edges itself.
-     - The ECO configuration's bench, gatesim, mutants and coverage checks, in CI and in the whole run. Release
-       1.1's bench still passes on the frozen sources. Status: written.
+     - The ECO configuration's bench, gatesim, mutants and coverage checks, in CI and in the sign-off run.
+       Passing in ``zrop-eco-final`` on release 1.2's laid-out top, and release 1.1's bench still passes on the
+       frozen sources (``zrop-final`` of the same build).
    * - DR-15
      - The new clock gate would drive 32 flops alone. An ``ICGx1`` with about 29 fF of clock pins and wire rises
        in about 200 ps against about 70 ps for a gate and a leaf buffer, which puts the new flops near 530 ps and
@@ -209,7 +210,10 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - high
      - The new branch copies counter 12's: the same gate on the same tree net, two leaf buffers of the tree's cell
        with 16 flops each, flops within 50 um. Its latency is logged against the trim's aim before repair.
-     - ``make insertion-report`` on the ECO's top, and the ECO stage's log of the branch latency. Status: written.
+     - The in-place stage's log gave the routed branch a mean of 419.1 ps against the trim's aim of 411.8 ps
+       (run record *Release 1.2: the counter as an ECO on the routed top*). Release 1.2's top is laid out again,
+       so the tree builder clocks the new counter like the others, and ``make insertion-report`` on that top
+       covers it. Passing: flat skew 90.5 ps at SS with OCV against 100 ps, and the ``clocks`` check of ``zrop-eco-final``.
    * - DR-16
      - The routing retry breaks the frozen placement. The release's ECO routing moves the cell that owns a pin
        without an access point, and its last resort routes every signal net again. Stitching 33 flops rewires
@@ -217,8 +221,9 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - medium
      - Every released cell stays locked and do-not-touch through the stage. A retry moves only new cells, routes a
        released cell's nets again once, and otherwise stops the stage with an error.
-     - The ECO configuration's ``frozen`` check and its goals on cells moved, resized and removed and nets routed
-       again. Status: written.
+     - Passing in the in-place stage's first sign-off run: frozen placement, and goals of 245 cells added, none
+       moved, resized or removed, and 386 nets routed again. Release 1.2's top is laid out again, and its
+       ``frozen`` check keeps release 1.1's ports, pins, pin order and outline (passing in ``zrop-eco-final``).
    * - DR-17
      - The stall event loads the top's worst setup net. The worst setup path starts at ``readout_ready`` (+48.8 ps
        into a readout slice's clock gate). An AND and an event register near the register block add about 100 um
@@ -226,8 +231,8 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - medium
      - The event's gates and register stand beside the input buffer and only the registered event travels. Setup
        and hold are checked over the whole top after the ECO and repaired with new cells.
-     - The ECO configuration's ``slack`` check, and ``make flat-timing`` and ``make worst-paths`` on the ECO's
-       top. Status: written.
+     - The ``slack`` check of ``zrop-eco-final`` and ``make flat-timing`` on release 1.2's top, which was placed
+       again with the event's gates. Passing: setup +54.9 ps at the top and +50.9 ps flat, the worst path still from ``readout_ready`` into a slice's clock gate.
    * - DR-18
      - The ECO's targets rest on a misstated inventory (about 150 cells, called 200 and 2% of the top, where the top
        synthesizes to 19,957 cells and the leaf buffers were missing).
@@ -235,4 +240,6 @@ the four-state reset simulation, all run on 22 December 2026 on the RTL as it st
      - The specification counts the inventory from the stage's own cone and logic steps (238 cells before repair)
        and derives the targets from it before the first routing run. They stay in the ECO's own configuration and
        are not locked, since the locked top limits carry every target of the block.
-     - The ECO configuration's goals, and the specification's derivation. Status: written.
+     - The goals held in the in-place stage's first sign-off run (run record *Release 1.2: the counter as an ECO
+       on the routed top*). Release 1.2's top is laid out again and has no ECO goals. Passing for the in-place
+       stage.

@@ -7,17 +7,46 @@ Saltation-ZROP is handed to chip integration as three hardened levels: the top `
 be opened and timed flat. What the block does at its ports is given in *Saltation-ZROP interface*, and the plan
 behind the figures below in *Saltation-ZROP specification*.
 
-These notes describe release 1.1 (commit 272c4c0), which replaces release 1.0 (tag ``v1.0``, commit d93cc5b).
-For the chip, release 1.1 changes the outline, the pin positions and the bump sites. The ports, their budgets, the
-resets, the scan protocol and the register ring are those of release 1.0.
+These notes describe release 1.2, whose top is laid out again from the patched copy of the sources on release
+1.1's partitions (commit 272c4c0's levels). For the chip, release 1.2 changes the following, and nothing else:
 
-One ``make signoff`` from a clean clone rebuilt every level. The flow ran at commit 76efebc, and the clone was
-brought to commit 272c4c0 before the first sign-off run. The commits between change only the insertion report
-and the sign-off's open items. Sign-off gave SIGNOFF PASS at ``zrop_bank-final``, ``zrop_ingress-final`` and
-``zrop-final``, and every own script passed (scan shift, latency, four-state reset, floorplan check at every
-level, flat timing, insertion report and own targets). Figures name the run that made them.
-``zrop_bank-final``, ``zrop_ingress-final`` and ``zrop-final`` are that run's sign-off runs, and the ``make``
-targets are the project's own checks on the same databases.
+- The register map gains ``READOUT_STALLS`` at 0x1E, and ``ID`` reads 0x5A520002.
+- ``FORCE_CLOSE`` reads the current tile's number, and a write must carry that number instead of the tag
+  (*Saltation-ZROP interface*, Register ring). Software written for release 1.1 writes the tag, which release 1.2
+  ignores unless the number happens to match.
+- The ring refuses requests for five ring cycles more after a core reset, and the refusal window needs the ring
+  clock conditions under Clocks below.
+- The top's GDS, netlists, SPEF, Liberty and LEF views are new (``build/handoff/zrop-eco``). The outline, the
+  ports, the pin positions, the bump sites, the I/O budgets, the resets and the scan protocol are release 1.1's.
+  The top's core chains hold 1,344 or 1,345 flops and its ring chain 131.
+
+The partitions and release 1.1's top were built in a clean clone of commit 85b413a and release 1.2's top on them
+at commit ee34519. Sign-off gave SIGNOFF PASS at ``zrop-eco-final`` and, on the same build, at
+``zrop_bank-final``, ``zrop_ingress-final`` and ``zrop-final``, and every own script passed on release 1.2's top.
+The tables below give release 1.1's top (``zrop-final`` and the own scripts on it) where they name it. Release
+1.2's top differs there by these figures, and by nothing that the chip budgets for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2's top
+     - Run
+   * - setup and hold slack, top alone
+     - +54.9 ps at SS, +9.0 ps at FF
+     - ``zrop-eco-final``
+   * - setup and hold slack, flat
+     - +50.9 ps at SS, +0.9 ps at FF
+     - ``make flat-timing`` on release 1.2's top
+   * - insertion and skew, flat with OCV at SS
+     - 433.4 ps and 90.5 ps
+     - ``make insertion-report`` on release 1.2's top
+   * - IR drop, top alone and with a partition
+     - 1.86% and 1.90%, with the bank 2.66% and 2.76%
+     - ``zrop-eco-final``, ``make own-checks`` on release 1.2's top
+   * - power, whole block at SS
+     - 271.9 mW
+     - ``zrop-eco-final``
 
 Outline
 -------

@@ -329,5 +329,65 @@ lines and what went unchecked.
      - clean
      - die 75,574 um2
      - Release 1.1 closure: slew on the routed bank and the top's clock trim
+   * - in-place ECO of the counter, first build, commit 0d48bba
+     - ``zrop-eco``
+     - SIGNOFF FAIL (port skew, frozen exceptions, power workload, record)
+     - --
+     - --
+     - --
+     - 0
+     - clean
+     - 245 cells added, 386 nets routed again
+     - Release 1.2: the counter as an ECO on the routed top
+   * - clean clone of 85b413a: partitions and release 1.1's top, sign-off at commit 933a7a5
+     - ``zrop_bank``
+     - SIGNOFF PASS
+     - +202.2
+     - 0
+     - +6.4
+     - 0
+     - clean
+     - core 7,958 um2, 53.7%
+     - Release 1.2: the patched top laid out again
+   * - the same
+     - ``zrop_ingress``
+     - SIGNOFF PASS
+     - +48.8
+     - 0
+     - +10.2
+     - 0
+     - clean
+     - core 9,043 um2, 51.8%
+     - Release 1.2: the patched top laid out again
+   * - the same
+     - ``zrop``
+     - SIGNOFF PASS
+     - +48.8 (+45.7 flat)
+     - 0
+     - +10.0 (+7.0 flat)
+     - 0
+     - clean
+     - die 75,574 um2
+     - Release 1.2: the patched top laid out again
+   * - release 1.2's top, first layout, commit 6d110fd
+     - ``zrop-eco``
+     - SIGNOFF FAIL (frozen: 336 pins moved)
+     - +41.7
+     - 0
+     - +10.0
+     - 0
+     - clean
+     - die 75,574 um2
+     - Release 1.2: the patched top laid out again
+   * - release 1.2's top with release 1.1's pins, layout at commit ee34519, sign-off at 2ff9ed7
+     - ``zrop-eco``
+     - SIGNOFF PASS
+     - +54.9 (+50.9 flat)
+     - 0
+     - +9.0 (+0.9 flat)
+     - 0
+     - clean
+     - die 75,574 um2
+     - Release 1.2: the patched top laid out again
 
 The sign-off figures of the whole runs are kept in ``signoff.csv``, which the command writes with ``--record``.

@@ -1,4 +1,18 @@
 name,figure,value
+zrop-eco,bench_hits_per_kcycle,4000
+zrop-eco,cell_area_um2,3652.39
+zrop-eco,core_area_um2,75122.2
+zrop-eco,die_area_um2,75573.8
+zrop-eco,excepted_endpoints,320
+zrop-eco,exceptions,16
+zrop-eco,hold_slack_ns,0.009042
+zrop-eco,max_delays_ns,1.176
+zrop-eco,period_ns,1.176
+zrop-eco,power_mw,271.89
+zrop-eco,setup_slack_ns,0.054931
+zrop-eco,synth_cells,20463
+zrop-eco,timed_endpoints,24209
+zrop-eco,wire_length_um,166015
 zrop-final,bench_hits_per_kcycle,4000
 zrop-final,cell_area_um2,3577.45
 zrop-final,core_area_um2,75122.2

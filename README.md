@@ -16,7 +16,8 @@ SRAMs). About 107,000 cells and 32 SRAMs sit on an L-shaped outline whose northe
 The picture is the routed top of the whole `make signoff` of release 1.1 (clean clone of commit 58f640f) with its
 partitions' placed cells and SRAM outlines, drawn from the DEFs by `make images`. The same run drew the top's
 guide map (`runs/img/zrop-grt.png`) and each partition alone (`runs/img/zrop_bank.png`,
-`runs/img/zrop_ingress.png`).
+`runs/img/zrop_ingress.png`). Release 1.2's top, drawn the same way from the build of its sign-off runs, is
+`runs/img/zrop-eco.png`.
 
 The notes in `doc/` are the specification (*Saltation-ZROP specification*), the ports and registers
 (*Saltation-ZROP interface*), the partitions' port budgets, the design review with its tests and the notes for
@@ -45,17 +46,37 @@ sign-off runs and own scripts were started by hand with the commands that `make 
   75,573.8 um2 against 78,000 um2.
 - `signoff run --release` passed at every level on the same build, into `build/signoff/LEVEL-release`. `make handoff` and `make port-budgets` were run on it too.
 
-`signoff/pending` holds no open item of release 1.1. It lists release 1.2's missing record row.
+Release 1.2 adds the readout stall counter (`READOUT_STALLS` at 0x1E, `ID` 0x5A520002) and repairs two faults
+of release 1.1's top. A ring request taken in the first ring cycles of a core reset was executed after it, and a
+`FORCE_CLOSE` that came four tiles late closed the tile under way. `FORCE_CLOSE` now reads the current tile's
+number and a write carries it. The frozen sources stay as they are, so the same checkout still builds release 1.1.
+The change is the patch series in `eco/`, which make applies to a copy under `build/eco/src`, and the copy's top is
+laid out again on release 1.1's partitions with release 1.1's pins (`make eco-top`, configuration
+`signoff/zrop_eco.toml`, specification section *Release 1.2: readout stall counter and two repairs*, run record
+*Release 1.2: the patched top laid out again*).
 
-Release 1.2 adds the readout stall counter (`READOUT_STALLS` at 0x1E, `ID` 0x5A520002) as a functional ECO on
-release 1.1's routed top (`make eco`, configuration `signoff/zrop_eco.toml`, specification section *Release 1.2:
-readout stall counter*). It is not signed off yet. Its stages were built on a copy of release 1.1's run build,
-not in a whole `make signoff`. A first sign-off run of `zrop-eco` on that build passed 26 checks (equivalence, rtl,
-frozen placement, goals, slack, DRC and LVS among them: 245 cells added, 0 moved, resized or removed, 386 nets
-routed again) and failed on port skew (the event register on an early clock leaf), the frozen table's unused fill
-exceptions, the power workload's run name and the missing record row. The stage and configuration were changed
-for each, and the rebuilt ECO (setup +45.7 ps, hold +10.0 ps at the flow's final report) has not been judged by
-sign-off yet. The whole `make signoff` of release 1.2 and `signoff run --release` have not been run.
+The release figures come from one build. The partitions and release 1.1's top were built by `make signoff-build`
+in a clean clone of commit 85b413a with an empty `build/` and copied into the working build, and release 1.2's top
+was built there by `make eco-top` at commit ee34519. The sign-off runs and own scripts were started by hand with
+the commands that `make signoff` runs, at commit 2ff9ed7 with the run records uncommitted. No whole `make signoff`
+of release 1.2 has run from one clean clone.
+
+- Sign-off gave SIGNOFF PASS at `zrop-eco-final` (30 checks), and on the same build at `zrop_bank-final` (28),
+  `zrop_ingress-final` (27) and `zrop-final` (29). Release 1.1's levels repeated its sign-off figures exactly.
+- Every own script passed on release 1.2's top: the scan shift through all sixteen chains (18,148 flops), the
+  latency and four-state reset simulations of the copy's RTL, the floorplan check, flat timing, the insertion
+  report (skew 90.5 ps at SS with OCV) and the own targets. Each bad case failed as it must. Release 1.1's own
+  scripts passed again on the same build.
+- `make handoff-eco` wrote release 1.2's top views into `build/handoff/zrop-eco`.
+- `signoff run --release` on `zrop-eco`: passed (31 checks, record among them, into `build/signoff/zrop-eco-release`) on the same build. It was not run again for release 1.1's levels, which
+  passed it at commit 272c4c0.
+
+The counter alone was first added as a functional ECO on release 1.1's routed top (run record *Release 1.2: the
+counter as an ECO on the routed top*). That stage cannot replace released logic, so it is outside the build now.
+Its scripts stay in the tree (`make eco`) and run at commit 85b413a.
+
+`signoff/pending` holds no open item. It lists one missed requirement, four hits a cycle with repeated samples
+(Targets and results below).
 
 The RTL is frozen at commit 903be17. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -80,6 +101,26 @@ Slack is at SS for setup and at FF for hold, with OCV.
 | Flat insertion | 421.5 ps | 433.4 ps |
 | Wire, bank / ingress / top | 106,795 / 298,565 / 185,849 um | 105,567 / 334,999 / 161,975 um |
 
+### Release 1.1 against release 1.2
+
+Release 1.1's column is `zrop-final` and the own scripts on release 1.1's top, release 1.2's is `zrop-eco-final`
+and the own scripts on release 1.2's top, all on the build above. Slack is at SS for setup and at FF for hold,
+with OCV. The partitions are the same in both.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Top cells added, moved, resized, removed | -- | the top placed and routed again: 22,250 cells against 21,832 (flow's final report, fill aside); no partition cell changed |
+| Nets routed again | -- | every top net (166,015 um of wire against 161,975 um) |
+| Top flops | 5,419 | 5,517 |
+| Setup, top / flat | +48.8 / +45.7 ps | +54.9 / +50.9 ps |
+| Hold, top / flat | +10.0 / +7.0 ps | +9.0 / +0.9 ps |
+| Flat skew with OCV | 90.2 ps | 90.5 ps |
+| Flat insertion | 433.4 ps | 433.4 ps |
+| Hold buffers, top / flat | 640 / 3,395 (1.51%) | 506 / 3,261 (1.44%) |
+| Cells, routed, flat | 112,188 | 112,606 |
+| Power, whole block at SS | 271.9 mW | 271.9 mW |
+| IR drop, top | 1.90% | 1.90% |
+
 ### Repeatability
 
 A rebuild repeats every stage byte for byte except the top's final stage. Its ECO rounds route at 8 threads, and
@@ -95,13 +136,17 @@ gave the sign-off figures of the run of commit 58f640f.
 Figures come from the whole `make signoff` of release 1.1 (commit 272c4c0): its sign-off runs `zrop_bank-final`,
 `zrop_ingress-final` and `zrop-final`, and its own scripts, unless another run is named. Partition figures rest on
 the SRAM's typical-only Liberty view, derated at each corner, and the top's on the partitions' abstracts, so both
-are estimates where they involve the SRAMs or the top.
+are estimates where they involve the SRAMs or the top. Release 1.2's top meets each top target as well, with the
+figures of the table above and these: chains of 1,344 and 1,345 flops in the core and 131 in the ring, 18,148
+flops shifted through, mutants 28 of 30 and 18 of 20, coverage 100%, partition latency 197.8 to 208.1 ps, DRC, LVS
+and routing clean, IR drop 2.66% and 2.76% together.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, `clk_core` | 850 MHz (1.176 ns) | setup +202.2 ps bank, +48.8 ps ingress, +48.8 ps top at SS; flat +45.7 ps | `zrop_bank-final`, `zrop_ingress-final`, `zrop-final`, `make flat-timing` |
 | Hold at FF, both modes | 0 ps | +6.4 ps bank, +10.2 ps ingress, +10.0 ps top; flat +7.0 ps in both modes | the same |
 | Throughput | 4,000 hits a kilocycle | 4,000 | `make sim`, workload run |
+| Four hits a cycle whenever they fall in different banks | the requirements | **missed** with repeated samples: met (4.000 in every stream) when no bank is sent a sample among its previous four hits, from any port; 2.91 to 3.30 hits a cycle with the banks in a new order each cycle and bank 0 repeating the previous cycle's sample every 100 cycles (six seeds), 2.93 to 4.00 for a single such repeat, 3.71 to 3.74 with each port on its own bank drawing from 32 samples. Needs a partition change | `make throughput` |
 | Uncontended latency | 13 cycles | 11 on all 16 port and bank pairs | `make latency` |
 | Cells | about 106,000 | 106,873 at synthesis; 112,188 routed, flat: 77,009 logic, 18,050 scan flops, 3,395 hold buffers, 6,559 repeaters, 3,067 clock tree, 2,054 tie cells, 2,047 port buffers and 7 other flops (taps, fill and decap not counted) | *Cell count at synthesis*, `make cell-breakdown` |
 | Bank utilization | 54% within 2 points | 53.7% | `make own-checks` |
@@ -122,6 +167,26 @@ are estimates where they involve the SRAMs or the top.
 | Scan shift | every chain | 16 chains, 18,050 flops at the top | `make scan-shift` |
 | Mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, bank 28 and 18, ingress 29 and 19 | the three sign-off runs |
 | Coverage | 90% of lines and branches | 100% at every level | the three sign-off runs, CI |
+
+## Known weaknesses
+
+- Four hits a cycle are missed with samples repeated within four hits of a bank (Targets and results).
+- Release 1.2's flat hold slack at FF is +0.9 ps, on hit ports into the ingress's skid buffers, against +7.0 ps in
+  release 1.1. The top's input buffers were placed again. It passes, with little margin.
+- The ingress's routed tree stands 209.5 ps from its pin (208.1 ps in flat timing) against 200 ps within 10 ps.
+  The partitions are frozen at release 1.1. The next partition rebuild should aim the ingress's tree at 200 ps.
+- The top's core chains hold 1,345 flops against the bound of 1,350, so the next top change has five flops a chain
+  to spare.
+- The ring's refusal window at a core reset rests on the clock ratio: it holds for ring periods of 2.94 to 5.57 ns
+  and a ring clock that runs for the first five cycles of the reset. The bench checks it at 250 MHz only, and the
+  ring-crossing model at three to four core periods a ring period.
+- The bench does not check a `FORCE_CLOSE` that lands in the clear step, the tile number's wrap at 2^32 or when
+  the answer to a write taken at the start of a core reset arrives. The ring-crossing model still names the
+  force's tile by tag.
+- Sign-off's DRC on the tops runs the deck on a sample of the die's windows (160 of 800 at `zrop-eco-final`).
+- Mutants drawn with `--seed 2` scored 25 of 30 on the in-place ECO's copy (the counter alone), under the bar of
+  26, with survivors in release 1.1's logic. The default draw scores 28. The draw was not repeated on the
+  repaired copy.
 
 ## Tools
 
