@@ -56,20 +56,24 @@ laid out again on release 1.1's partitions with release 1.1's pins (`make eco-to
 *Release 1.2: the patched top laid out again*).
 
 The release figures come from one build. The partitions and release 1.1's top were built by `make signoff-build`
-in a clean clone of commit 85b413a with an empty `build/` and copied into the working build, and release 1.2's top
-was built there by `make eco-top` at commit ee34519. The sign-off runs and own scripts were started by hand with
-the commands that `make signoff` runs, at commit 2ff9ed7 with the run records uncommitted. No whole `make signoff`
+in a clean clone of commit 85b413a with an empty `build/` and copied into the working build. That process was
+stopped by hand once release 1.1's top was streamed, during the in-place ECO stage that commit still built. Release
+1.2's top was built in the working build by `make eco-top` at commit ee34519. The sign-off runs and own scripts
+were started by hand with the commands that `make signoff` runs, at commit 933a7a5 for release 1.1's levels and
+2ff9ed7 for release 1.2's top, with the run records uncommitted. No whole `make signoff`
 of release 1.2 has run from one clean clone.
 
 - Sign-off gave SIGNOFF PASS at `zrop-eco-final` (30 checks), and on the same build at `zrop_bank-final` (28),
   `zrop_ingress-final` (27) and `zrop-final` (29). Release 1.1's levels repeated its sign-off figures exactly.
 - Every own script passed on release 1.2's top: the scan shift through all sixteen chains (18,148 flops), the
   latency and four-state reset simulations of the copy's RTL, the floorplan check, flat timing, the insertion
-  report (skew 90.5 ps at SS with OCV) and the own targets. Each bad case failed as it must. Release 1.1's own
+  report (skew 90.5 ps at SS with OCV) and the own targets. Each bad case failed as it must, the floorplan's once
+commit f324d29 had fitted it to a top stitched again. Release 1.1's own
   scripts passed again on the same build.
 - `make handoff-eco` wrote release 1.2's top views into `build/handoff/zrop-eco`.
-- `signoff run --release` on `zrop-eco`: passed (31 checks, record among them, into `build/signoff/zrop-eco-release`) on the same build. It was not run again for release 1.1's levels, which
-  passed it at commit 272c4c0.
+- `signoff run --release` on `zrop-eco` passed (31 checks, record among them, into
+  `build/signoff/zrop-eco-release`) on the same build. It was not run again for release 1.1's levels, which passed
+  it at commit 272c4c0.
 
 The counter alone was first added as a functional ECO on release 1.1's routed top (run record *Release 1.2: the
 counter as an ECO on the routed top*). That stage cannot replace released logic, so it is outside the build now.
