@@ -1229,8 +1229,8 @@ black boxes, and its netlist is the reference for equivalence. The top's flow th
 GDS with release 1.1's scripts and settings, on release 1.1's partition abstracts, in a workspace of its own
 (``build/eco-top``, ``make eco-top``). Only global placement differs: instead of placing the pins after a first
 placement, it gives every pin the layer, place and size that it has in release 1.1's routed top. The outline, the
-ports, their pins and their order therefore stay release 1.1's, and the sign-off configuration ``signoff/zrop_eco.toml`` (name ``zrop-eco``) holds them frozen against release 1.1's
-routed top. The top gains 98 flops: 33 for the counter, 32 for the tile number, 30 for the bits of the captured
+ports, their pins and their order therefore stay release 1.1's, and the sign-off configuration
+``signoff/zrop_eco.toml`` (name ``zrop-eco``) holds them frozen against release 1.1's routed top. The top gains 98 flops: 33 for the counter, 32 for the tile number, 30 for the bits of the captured
 request word that the force now compares, and three in the ring node. Its four core chains grow from 1,321 flops
 to 1,344 or 1,345 each, within the bound of 1,350, and the ring chain from 128 to 131.
 
