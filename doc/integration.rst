@@ -14,7 +14,7 @@ These notes describe release 1.2, whose top is laid out again from the patched c
 - ``FORCE_CLOSE`` reads the current tile's number, and a write must carry that number instead of the tag
   (*Saltation-ZROP interface*, Register ring). Software written for release 1.1 writes the tag, which release 1.2
   ignores unless the number happens to match.
-- The ring refuses requests for five ring cycles more after a core reset, and the refusal window needs the ring
+- The ring refuses requests for three ring cycles more after a core reset, and the refusal window needs the ring
   clock conditions under Clocks below.
 - The top's GDS, netlists, SPEF, Liberty and LEF views are new (``build/handoff/zrop-eco``). The outline, the
   ports, the pin positions, the bump sites, the I/O budgets, the resets and the scan protocol are release 1.1's.

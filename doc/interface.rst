@@ -328,7 +328,7 @@ frees is the one that carries an error answer sent at once.
      - 0
      - ``[1:0]`` tile tag, ``[3:2]`` tile state (0 accumulate, 1 drain, 2 readout, 3 clear), ``[7:4]`` ports ended
        (bit 4 + n for port n), ``[11:8]`` banks drained (bit 8 + b for bank b). In the clear state it shows the
-       advanced tag, every port ended and no bank drained.
+       advanced tag and no bank drained, and every port ended until the ports open.
    * - 0x02
      - ``TILE_TAG``
      - read, write

@@ -39,7 +39,7 @@ A closer repeat misses the requirement of four hits a cycle whenever they fall i
 in the bank's conflict queue, and when it issues it holds back a hit without a conflict for one cycle. The lane
 whose head waits blocks the hits behind it, the lanes' heads fall out of step, and while every port sends every
 cycle they often stay so. With the four banks in a new order each cycle and bank 0 repeating the previous cycle's
-sample every 100 cycles, the block took 2.91 to 3.30 hits a cycle over six seeds (``make throughput``). Meeting the
+sample every 100 cycles, the block took about 2.8 to 3.3 hits a cycle (``make throughput``). Meeting the
 requirement needs a change in the partitions, the crossbar's head-of-line blocking or a conflict that costs no
 cycle, and the partitions are frozen at release 1.1.
 
@@ -199,12 +199,10 @@ Core reset alone
 - The tile tag returns to 0, the tile state to accumulate, and the core registers and counters to their reset
   values.
 - The ring node, which keeps running, sees the top's core reset through a two-flop synchronizer. It answers
-  every request addressed to it with the error flag set until that synchronizer shows the core out of reset, a
-  few ring cycles after the hit ports have opened.
-- After the reset the core keeps ack low for 8 core cycles (9.4 ns, more than two ring periods), so the ring side
-  sees ack low before any new ack. A req that is already high at the first look after that was raised before the
-  reset ended. It is answered with the error flag and not executed, because the core may have executed it
-  already.
+  every request addressed to it with the error flag set until three ring edges after that synchronizer shows the
+  core out of reset, a few ring cycles after the hit ports have opened.
+- After the reset the core keeps ack low for 16 core cycles. A req that is high at their end is answered with the
+  error flag and not executed, because the core may have executed it already (Register ring and crossing).
 - The ray-intersection units restart their tile count on the same reset, so their first tile carries tag 0. This
   is an integration rule. Otherwise a ring write to ``TILE_TAG`` realigns the block.
 

@@ -150,7 +150,7 @@ and routing clean, IR drop 2.66% and 2.76% together.
 | Clock, `clk_core` | 850 MHz (1.176 ns) | setup +202.2 ps bank, +48.8 ps ingress, +48.8 ps top at SS; flat +45.7 ps | `zrop_bank-final`, `zrop_ingress-final`, `zrop-final`, `make flat-timing` |
 | Hold at FF, both modes | 0 ps | +6.4 ps bank, +10.2 ps ingress, +10.0 ps top; flat +7.0 ps in both modes | the same |
 | Throughput | 4,000 hits a kilocycle | 4,000 | `make sim`, workload run |
-| Four hits a cycle whenever they fall in different banks | the requirements | **missed** with repeated samples: met (4.000 in every stream) when no bank is sent a sample among its previous four hits, from any port; 2.91 to 3.30 hits a cycle with the banks in a new order each cycle and bank 0 repeating the previous cycle's sample every 100 cycles (six seeds), 2.93 to 4.00 for a single such repeat, 3.71 to 3.74 with each port on its own bank drawing from 32 samples. Needs a partition change | `make throughput` |
+| Four hits a cycle whenever they fall in different banks | the requirements | **missed** with repeated samples: met (4.000 in every stream) when no bank is sent a sample among its previous four hits, from any port; about 2.8 to 3.3 hits a cycle with the banks in a new order each cycle and bank 0 repeating the previous cycle's sample every 100 cycles, 2.8 to 4.0 for a single such repeat, 3.70 to 3.74 with each port on its own bank drawing from 32 samples. Needs a partition change | `make throughput` |
 | Uncontended latency | 13 cycles | 11 on all 16 port and bank pairs | `make latency` |
 | Cells | about 106,000 | 106,873 at synthesis; 112,188 routed, flat: 77,009 logic, 18,050 scan flops, 3,395 hold buffers, 6,559 repeaters, 3,067 clock tree, 2,054 tie cells, 2,047 port buffers and 7 other flops (taps, fill and decap not counted) | *Cell count at synthesis*, `make cell-breakdown` |
 | Bank utilization | 54% within 2 points | 53.7% | `make own-checks` |
