@@ -42,7 +42,7 @@ The tables below give release 1.1's top (``zrop-final`` and the own scripts on i
      - 433.4 ps and 90.5 ps
      - ``make insertion-report`` on release 1.2's top
    * - IR drop, top alone and with a partition
-     - 1.86% and 1.90%, with the bank 2.66% and 2.76%
+     - 1.86% VDD and 1.90% VSS alone, 2.66% VDD and 2.76% VSS with the bank
      - ``zrop-eco-final``, ``make own-checks`` on release 1.2's top
    * - power, whole block at SS
      - 271.9 mW

@@ -52,7 +52,7 @@ build. Every partition stage there repeated release 1.1's sign-off figures exact
 
    * - Flow's final report
      - Release 1.1 top (clone of 85b413a)
-     - Release 1.2 top
+     - Release 1.2 top, first layout (6d110fd)
    * - setup WNS, SS
      - +55.0 ps
      - +45.4 ps

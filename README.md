@@ -68,8 +68,7 @@ of release 1.2 has run from one clean clone.
 - Every own script passed on release 1.2's top: the scan shift through all sixteen chains (18,148 flops), the
   latency and four-state reset simulations of the copy's RTL, the floorplan check, flat timing, the insertion
   report (skew 90.5 ps at SS with OCV) and the own targets. Each bad case failed as it must, the floorplan's once
-commit f324d29 had fitted it to a top stitched again. Release 1.1's own
-  scripts passed again on the same build.
+  commit f324d29 had fitted it to a top stitched again. Release 1.1's own scripts passed again on the same build.
 - `make handoff-eco` wrote release 1.2's top views into `build/handoff/zrop-eco`.
 - `signoff run --release` on `zrop-eco` passed (31 checks, record among them, into
   `build/signoff/zrop-eco-release`) on the same build. It was not run again for release 1.1's levels, which passed
